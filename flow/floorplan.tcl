@@ -29,10 +29,9 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# 52% of the core holds the cells with their scan flops and the macros, in a
-# 4:1 strip whose long edges face north and south
-set utilization 0.52
-set aspect 4.0
+# the core was sized at RTL freeze as the cells with their scan flops and the
+# macros at 52% utilization, in a 4:1 strip whose long edges face north and
+# south. It is fixed since then, so later netlists are measured against it.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} {
@@ -41,9 +40,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_target / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
+set core_width 3073.92
+set core_height 771.12
 
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]

@@ -114,6 +114,7 @@ module ssp #(
   ) u_fe (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .fe_tdata       (fe_tdata),
     .fe_tuser       (fe_tuser),
     .fe_tlast       (fe_tlast),
@@ -154,6 +155,7 @@ module ssp #(
   ) u_sequencer (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .period_close   (period_close),
     .period_first   (period_first),
     .period_last    (period_last),

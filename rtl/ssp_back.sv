@@ -60,6 +60,7 @@ module ssp_back #(
     ssp_level #(.B(B)) u_level (
       .clk            (clk_core),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .slot_valid     (result_valid[2 * pair +: 2]),
       .slot_group     (result_group),
       .slot_enable    (result_enable[2 * pair +: 2]),
@@ -107,6 +108,7 @@ module ssp_back #(
   ssp_rank #(.B(B)) u_rank (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .lane_valid         (lane_valid),
     .lane_enable        (lane_enable),
     .lane_group         (lane_group),
@@ -133,6 +135,7 @@ module ssp_back #(
   ssp_out_fifo u_out_fifo (
     .write_clk          (clk_core),
     .write_rst_n        (write_rst_n),
+    .scan_en            (scan_en),
     .word_valid         (word_valid),
     .word_value         (word_value),
     .word_index         (word_index),
@@ -149,6 +152,7 @@ module ssp_back #(
   ssp_host_if u_host_if (
     .clk         (clk_fab),
     .rst_n       (fab_rst_n),
+    .scan_en     (scan_en),
     .word_valid  (out_valid),
     .word_data   (out_data),
     .word_take   (out_take),

@@ -3,6 +3,7 @@ module ssp_fe_if #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [15:0]   fe_tdata,
   input  logic          fe_tuser,
@@ -70,16 +71,31 @@ module ssp_fe_if #(
   logic [10:0] load_address;
   logic        band_in_range;
 
+  logic        unit_enable;
+  logic        unit_clk;
+
   logic [1:0]   pending_page;
   logic [B-1:0] pending_enables;
   logic         pending_rule;
   logic [3:0]   pending_rank;
 
+  // unit clock
+  // the unit moves only on a port word, a word in its registers, a strobe to
+  // clear, or a ready to raise, so the clock stops between A-scans
+  assign unit_enable = fe_tvalid | main_valid | skid_valid | sample_shift | period_close | coef_write | ~fe_tready;
+
+  ssp_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
   // input stage
   assign accept = fe_tvalid & fe_tready;
   assign take = main_valid & (main_user | (~period_close & ~sample_hold));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -99,7 +115,7 @@ module ssp_fe_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (skid_valid) begin
       if (take) begin
         main_data <= skid_data;
@@ -125,7 +141,7 @@ module ssp_fe_if #(
   assign skid_valid_next = skid_valid ? ~take : (accept & main_valid & ~take);
   assign draining_next = (draining & ~(word_done & word_done_last)) | (accept & ~fe_tuser & fe_tlast);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       draining <= 1'b0;
       fe_tready <= 1'b0;
@@ -141,7 +157,7 @@ module ssp_fe_if #(
   assign closes = main_last | (period_count == 4'(PERIOD_SAMPLES - 1));
   assign later_now = in_ascan & later_period;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_shift <= 1'b0;
       period_close <= 1'b0;
@@ -164,7 +180,7 @@ module ssp_fe_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take_sample) begin
       sample_data <= main_data[11:0];
       sample_first <= ~in_ascan;
@@ -176,7 +192,7 @@ module ssp_fe_if #(
   // configuration packets
   assign config_discard = packet_discard | in_ascan;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_index <= 2'd0;
       packet_header <= 1'b0;
@@ -196,7 +212,7 @@ module ssp_fe_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take_config & (word_index == 2'd0)) begin
       header_page <= main_data[9:8];
       header_rule <= main_data[4];
@@ -204,7 +220,7 @@ module ssp_fe_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take_config) begin
       if (word_index == 2'd0) begin
         load_address <= main_data[10:0];
@@ -217,7 +233,7 @@ module ssp_fe_if #(
   // coefficient writes
   assign band_in_range = 32'(load_address[8:5]) < B;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_write <= 1'b0;
     end else begin
@@ -225,7 +241,7 @@ module ssp_fe_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take_config) begin
       coef_address <= load_address;
       coef_data <= main_data[11:0];
@@ -233,7 +249,7 @@ module ssp_fe_if #(
   end
 
   // pending and active configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_page <= 2'd0;
       pending_rule <= 1'b0;
@@ -247,7 +263,7 @@ module ssp_fe_if #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_page <= 2'd0;
       config_rule <= 1'b0;

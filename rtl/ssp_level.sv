@@ -3,6 +3,7 @@ module ssp_level #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [1:0]      slot_valid,
   input  logic [1:0]      slot_group,
   input  logic [1:0]      slot_enable,
@@ -22,6 +23,13 @@ module ssp_level #(
 );
 
   localparam int GROUPS = B / 4;
+
+  logic        unit_enable;
+  logic        unit_clk;
+  logic        write_clk;
+  logic        read_done;
+  logic        old_clk;
+  logic [GROUPS-1:0] sum_clk;
 
   logic        valid_capture;
   logic        valid_envelope;
@@ -45,16 +53,29 @@ module ssp_level #(
   logic [63:0] ram_read_data;
   logic [63:0] old_word;
 
-  logic [23:0] sum [2][GROUPS];
+  logic [48*GROUPS-1:0] sum;
   logic [1:0][23:0] current_sum;
   logic [1:0][23:0] next_sum;
   logic [1:0][14:0] old_envelope;
+
+  // unit clock
+  // a slot runs five cycles through the unit, and the clock stops for the rest
+  // of the slot interval
+  assign unit_enable = (slot_valid != 2'b00) | valid_capture | valid_envelope | valid_old | valid_sum
+                     | ram_read | ram_write | read_done;
+
+  ssp_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
   // slot capture
   // the delay line holds data only after 256 periods of this A-scan
   assign slot_read_old = !slot_first && previous_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_capture <= 1'b0;
       valid_envelope <= 1'b0;
@@ -72,7 +93,7 @@ module ssp_level #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (slot_valid[0]) begin
       group <= slot_group;
       enable <= slot_enable;
@@ -86,7 +107,7 @@ module ssp_level #(
   // envelopes
   for (genvar lane = 0; lane < 2; lane++) begin : g_envelope
     ssp_envelope u_envelope (
-      .clk      (clk),
+      .clk      (unit_clk),
       .capture  (slot_valid[lane] && slot_enable[lane]),
       .combine  (valid_capture && enable[lane]),
       .i_value  (slot_i[lane]),
@@ -97,25 +118,35 @@ module ssp_level #(
 
   // delay line access
   // the old word is read right after the slot and written back two cycles later
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_read <= 1'b0;
       ram_write <= 1'b0;
+      read_done <= 1'b0;
     end else begin
       ram_read <= slot_valid[0] && slot_read_old && (slot_enable != 2'b00);
       ram_write <= valid_envelope && (enable != 2'b00);
+      read_done <= ram_read;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (slot_valid[0]) begin
       ram_address <= {slot_group[1], slot_pointer};
     end
-    if (valid_envelope) begin
-      ram_write_data <= {2{1'b0, level_envelope[1], 1'b0, level_envelope[0]}};
-      ram_write_mask <= group[0] ? {{16{enable[1]}}, {16{enable[0]}}, 32'd0}
-                                 : {32'd0, {16{enable[1]}}, {16{enable[0]}}};
-    end
+  end
+
+  ssp_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (valid_envelope),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    ram_write_data <= {2{1'b0, level_envelope[1], 1'b0, level_envelope[0]}};
+    ram_write_mask <= group[0] ? {{16{enable[1]}}, {16{enable[0]}}, 32'd0}
+                               : {32'd0, {16{enable[1]}}, {16{enable[0]}}};
   end
 
   ssp_level_ram u_ram (
@@ -128,7 +159,15 @@ module ssp_level #(
     .read_data  (ram_read_data)
   );
 
-  always_ff @(posedge clk) begin
+  // the old word is taken in the cycle after its read, and only then used
+  ssp_clock_gate u_old_gate (
+    .clk       (clk),
+    .enable    (read_done),
+    .scan_en   (scan_en),
+    .gated_clk (old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
     old_word <= ram_read_data;
   end
 
@@ -138,7 +177,7 @@ module ssp_level #(
       current_sum[lane] = '0;
       for (int g = 0; g < GROUPS; g++) begin
         if (group == 2'(g)) begin
-          current_sum[lane] = sum[lane][g];
+          current_sum[lane] = sum[48 * g + 24 * lane +: 24];
         end
       end
       old_envelope[lane] = group[0] ? old_word[32 + 16 * lane +: 15] : old_word[16 * lane +: 15];
@@ -148,14 +187,25 @@ module ssp_level #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (valid_old && enable[lane] && group == 2'(g)) begin
-          sum[lane][g] <= next_sum[lane];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_sum
+    ssp_clock_gate u_sum_gate (
+      .clk       (clk),
+      .enable    (valid_old && (enable != 2'b00) && group == 2'(g)),
+      .scan_en   (scan_en),
+      .gated_clk (sum_clk[g])
+    );
+
+    logic [1:0][23:0] group_sum;
+
+    always_ff @(posedge sum_clk[g]) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (enable[lane]) begin
+          group_sum[lane] <= next_sum[lane];
         end
       end
     end
+
+    assign sum[48 * g +: 48] = group_sum;
   end
 
   // outputs to the normalizers

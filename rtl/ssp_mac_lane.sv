@@ -20,6 +20,10 @@ module ssp_mac_lane #(
   localparam logic [5:0] LAST_CYCLE = 6'(4 * B - 1);
   localparam logic READS_FIRST = LANE % 2 == 0;
 
+  logic       control_enable;
+  logic       control_clk;
+  logic       hold_active;
+
   logic       start;
   logic       running;
   logic [5:0] cycle;
@@ -53,8 +57,21 @@ module ssp_mac_lane #(
   logic signed [28:0] base_i;
   logic signed [28:0] base_q;
 
+  // control clock
+  // outside a period and its drain the counter and stage bits are never read,
+  // so they stop with the lane
+  assign control_enable = period_start | start | running | capture_enable | hold_active | result_load | result_valid
+                        | (stage_valid != '0) | (stage_enable != '0);
+
+  ssp_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
   // period counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= 1'b0;
       running <= 1'b0;
@@ -71,7 +88,7 @@ module ssp_mac_lane #(
   assign slot_enable_next = running_next & enables[cycle_next[5:4]];
 
   // stage controls, each valid in the cycle that its registers load
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_enable <= 1'b0;
       stage_valid <= '0;
@@ -138,7 +155,9 @@ module ssp_mac_lane #(
       logic hold_clk;
       logic [23:0] coef_hold;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      assign hold_active = hold_enable;
+
+      always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
           hold_enable <= 1'b0;
         end else begin
@@ -161,6 +180,8 @@ module ssp_mac_lane #(
         {coef_q, coef_i} <= stage_odd[2] ? coef_hold : coef_capture[23:0];
       end
     end else begin : g_direct
+      assign hold_active = 1'b0;
+
       always_ff @(posedge operand_clk) begin
         {coef_q, coef_i} <= stage_odd[2] ? coef_capture[47:24] : coef_capture[23:0];
       end
@@ -187,7 +208,7 @@ module ssp_mac_lane #(
   end
 
   // results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_enable <= 1'b0;

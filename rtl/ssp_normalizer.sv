@@ -25,7 +25,10 @@ module ssp_normalizer (
   logic        clock_enable;
   logic [4:0]  window_count;
 
-  // control, on the free clock
+  logic        control_enable;
+  logic        control_clk;
+
+  // control, on the control clock
   logic        valid_scale;
   logic        dividing;
   logic [3:0]  remaining;
@@ -62,8 +65,20 @@ module ssp_normalizer (
   logic        quotient_bit;
   logic [39:0] scaled_product;
 
-  // clock gate
-  always_ff @(posedge clk or negedge rst_n) begin
+  // control clock
+  // between tokens every control register holds, so it stops with the datapath
+  assign control_enable = ahead | in_valid | clock_enable | (window_count != 5'd0) | valid_scale | dividing
+                        | valid_product | out_valid;
+
+  ssp_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  // datapath clock
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_enable <= 1'b0;
       window_count <= 5'd0;
@@ -89,7 +104,7 @@ module ssp_normalizer (
   assign load = valid_scale;
   assign step = dividing && remaining != 4'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_scale <= 1'b0;
       dividing <= 1'b0;
@@ -111,7 +126,7 @@ module ssp_normalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (in_valid) begin
       tag_scale <= {in_enable, in_group, in_sign};
     end

@@ -1,6 +1,7 @@
 module ssp_out_fifo (
   input  logic        write_clk,
   input  logic        write_rst_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [15:0] word_value,
   input  logic [11:0] word_index,
@@ -24,6 +25,7 @@ module ssp_out_fifo (
   logic [9:0]  read_gray_synced;
   logic        full;
   logic        drop;
+  logic        word_clk;
 
   // read side
   logic [9:0]  read_pointer;
@@ -42,6 +44,9 @@ module ssp_out_fifo (
   logic [31:0] pin_data;
   logic [31:0] hold_data;
   logic [2:0]  in_flight;
+  logic        hold_load;
+  logic        pin_clk;
+  logic        hold_clk;
 
   // write stage
   // the drop flag resets to 1, so the first word written after any reset carries it
@@ -66,10 +71,15 @@ module ssp_out_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (word_valid) begin
-      write_data <= {word_last, drop, word_polarity_zero, word_saturated, word_index, word_value};
-    end
+  ssp_clock_gate u_word_gate (
+    .clk       (write_clk),
+    .enable    (word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    write_data <= {word_last, drop, word_polarity_zero, word_saturated, word_index, word_value};
   end
 
   ssp_sync #(.WIDTH(10)) u_read_gray_sync (
@@ -134,16 +144,30 @@ module ssp_out_fifo (
     end
   end
 
-  // the pin register samples the RAM output in every cycle. The output holds between reads,
-  // so a word can wait there until the hold register or the host takes it.
-  always_ff @(posedge read_clk) begin
+  // the pin register samples the RAM output once, in the cycle after the read, and
+  // a word can wait there until the hold register or the host takes it
+  ssp_clock_gate u_pin_gate (
+    .clk       (read_clk),
+    .enable    (ram_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_data <= ram_read_data;
   end
 
-  always_ff @(posedge read_clk) begin
-    if (pin_valid && (hold_valid ? out_take : !out_take)) begin
-      hold_data <= pin_data;
-    end
+  assign hold_load = pin_valid && (hold_valid ? out_take : !out_take);
+
+  ssp_clock_gate u_hold_gate (
+    .clk       (read_clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= pin_data;
   end
 
   assign out_valid = hold_valid || pin_valid;

@@ -3,6 +3,7 @@ module ssp_rank #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [3:0]      lane_valid,
   input  logic [3:0]      lane_enable,
   input  logic [3:0][1:0] lane_group,
@@ -27,6 +28,13 @@ module ssp_rank #(
 );
 
   localparam int GROUPS = B / 4;
+
+  logic        unit_enable;
+  logic        unit_clk;
+  logic        compare_clk;
+  logic        rank_clk;
+  logic        word_clk;
+  logic [GROUPS-1:0] bank_clk;
 
   logic [1:0]  last_group;
   logic [1:0]  period_last_group;
@@ -100,12 +108,25 @@ module ssp_rank #(
     end
   end
 
+  // unit clock
+  // the configuration registers above stay on the free clock, since the header
+  // that changes them arrives while the network is still
+  assign unit_enable = slot_valid | (lane_valid != 4'd0) | start | valid_compare | valid_rank | word_valid
+                     | format_valid | word_done;
+
+  ssp_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
   // period tags
   // every slot queues its tags and whether it closes the period, and lane 0 takes them back
   // when it delivers that slot, so a configuration change never meets a slot in flight
   // the closing group is taken once per period, at its group 0 slot, because the
   // next A-scan's header can change the enables before this period's later slots arrive
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_last_group <= 2'd0;
     end else if (slot_valid && slot_group == 2'd0) begin
@@ -116,7 +137,7 @@ module ssp_rank #(
   assign slot_closes = slot_group == 2'd0 ? last_group == 2'd0 : slot_group == period_last_group;
   assign slot_entry = {slot_closes, slot_last, slot_index};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
     end else if (slot_valid && !lane_valid[0]) begin
@@ -126,7 +147,7 @@ module ssp_rank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (lane_valid[0]) begin
       queue[0] <= queue[1];
     end
@@ -135,26 +156,45 @@ module ssp_rank #(
     end
   end
 
-  // input bank
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (lane_valid[lane] && lane_enable[lane] && lane_group[lane] == 2'(g)) begin
-          bank_value[4 * g + lane] <= lane_value[lane];
-          bank_saturated[4 * g + lane] <= lane_saturated[lane];
-          bank_sign[4 * g + lane] <= lane_sign[lane];
+  // input bank, one clock per group
+  for (genvar g = 0; g < GROUPS; g++) begin : g_bank
+    logic [3:0] load;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic [15:0] value;
+      logic        saturated;
+      logic        sign;
+
+      assign load[lane] = lane_valid[lane] && lane_enable[lane] && lane_group[lane] == 2'(g);
+
+      always_ff @(posedge bank_clk[g]) begin
+        if (load[lane]) begin
+          value <= lane_value[lane];
+          saturated <= lane_saturated[lane];
+          sign <= lane_sign[lane];
         end
       end
+
+      assign bank_value[4 * g + lane] = value;
+      assign bank_saturated[4 * g + lane] = saturated;
+      assign bank_sign[4 * g + lane] = sign;
     end
+
+    ssp_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (load != 4'd0),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk[g])
+    );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (lane_valid[0]) begin
       {start_last, start_index} <= queue[0][12:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= 1'b0;
     end else begin
@@ -164,17 +204,22 @@ module ssp_rank #(
 
   // comparators, one per pair of bands
   // precede[i][j] (i < j) is set when band i ranks below band j
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int i = 0; i < B; i++) begin
-        for (int j = i + 1; j < B; j++) begin
-          precede[i][j] <= bank_value[i] <= bank_value[j];
-        end
+  ssp_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    for (int i = 0; i < B; i++) begin
+      for (int j = i + 1; j < B; j++) begin
+        precede[i][j] <= bank_value[i] <= bank_value[j];
       end
-      agree_compare <= ((bank_sign & config_enables) == '0) || ((~bank_sign & config_enables) == '0);
-      index_compare <= start_index;
-      last_compare <= start_last;
     end
+    agree_compare <= ((bank_sign & config_enables) == '0) || ((~bank_sign & config_enables) == '0);
+    index_compare <= start_index;
+    last_compare <= start_last;
   end
 
   // rank counts over enabled bands
@@ -191,13 +236,18 @@ module ssp_rank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_compare) begin
-      rank <= next_rank;
-      agree_rank <= agree_compare;
-      index_rank <= index_compare;
-      last_rank <= last_compare;
-    end
+  ssp_clock_gate u_rank_gate (
+    .clk       (clk),
+    .enable    (valid_compare),
+    .scan_en   (scan_en),
+    .gated_clk (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    rank <= next_rank;
+    agree_rank <= agree_compare;
+    index_rank <= index_compare;
+    last_rank <= last_compare;
   end
 
   // selection
@@ -211,20 +261,28 @@ module ssp_rank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_rank) begin
-      word_polarity_zero <= config_rule && !agree_rank;
-      word_value <= (config_rule && !agree_rank) ? 16'd0 : selected_value;
-      word_saturated <= !(config_rule && !agree_rank) && selected_saturated;
-      word_index <= index_rank;
-      word_last <= last_rank;
-    end
+  ssp_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (valid_rank),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_polarity_zero <= config_rule && !agree_rank;
+    word_value <= (config_rule && !agree_rank) ? 16'd0 : selected_value;
+    word_saturated <= !(config_rule && !agree_rank) && selected_saturated;
+    word_index <= index_rank;
+    word_last <= last_rank;
+  end
+
+  always_ff @(posedge unit_clk) begin
     if (word_valid) begin
       format_last <= word_last;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_compare <= 1'b0;
       valid_rank <= 1'b0;

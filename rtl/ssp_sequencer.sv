@@ -3,6 +3,7 @@ module ssp_sequencer #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              period_close,
   input  logic              period_first,
@@ -38,6 +39,9 @@ module ssp_sequencer #(
   // the lanes register the result of group 0 twenty cycles after the tap counter starts
   localparam logic [5:0] RESULT_TRIGGER = 6'd18;
 
+  logic       unit_enable;
+  logic       unit_clk;
+
   logic       busy;
   logic [5:0] cycle;
   logic       free;
@@ -69,6 +73,19 @@ module ssp_sequencer #(
   logic [3:0] write_field;
   logic [11:0] write_data;
 
+  // unit clock
+  // with no period, tap, result slot or coefficient write in flight no register
+  // here changes, and only a close or a write from the front end restarts it
+  assign unit_enable = period_close | waiting | busy | sample_hold | period_start | pair_load
+                     | tap_valid | result_busy | coef_write | (ram_read != 2'b00) | (ram_write != 2'b00);
+
+  ssp_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
   // period launch
   // samples wait from the close to the launch cycle, because a shift before the
   // pair register loads would move the closed period's history
@@ -78,7 +95,7 @@ module ssp_sequencer #(
   assign launch_first = waiting ? waiting_first : period_first;
   assign launch_last = waiting ? waiting_last : period_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       cycle <= 6'd0;
@@ -101,7 +118,7 @@ module ssp_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (period_close & ~free) begin
       waiting_first <= period_first;
       waiting_last <= period_last;
@@ -109,7 +126,7 @@ module ssp_sequencer #(
   end
 
   // period tags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_first <= 1'b0;
       tag_last <= 1'b0;
@@ -131,7 +148,7 @@ module ssp_sequencer #(
   end
 
   // tap counter for the pair bus
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_valid <= 1'b0;
       tap_cycle <= 6'd0;
@@ -151,7 +168,7 @@ module ssp_sequencer #(
   // result slots
   assign result_trigger = tap_valid & (tap_cycle == RESULT_TRIGGER);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_busy <= 1'b0;
       result_cycle <= 6'd0;
@@ -166,7 +183,7 @@ module ssp_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (result_trigger) begin
       result_first_held <= tag_first;
       result_last_held <= tag_last;
@@ -175,7 +192,7 @@ module ssp_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_group <= 2'd0;
       result_first <= 1'b0;
@@ -203,7 +220,7 @@ module ssp_sequencer #(
 
       assign band = {cycle[5:4], 1'(s), cycle[0]};
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
           ram_read[s] <= 1'b0;
           ram_write[s] <= 1'b0;
@@ -213,13 +230,13 @@ module ssp_sequencer #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         ram_address[s] <= coef_write ? write_address : read_address;
       end
     end
   endgenerate
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (coef_write) begin
       write_data <= coef_data;
       write_field <= 4'b0001 << coef_address[1:0];
