@@ -109,6 +109,8 @@ utilization after routing   57%
 
 A later change to the RTL needs a reason from a report, a review or a failing test, and the same review as the plan.
 
+One change has been made since the freeze, at commit aef5a53. Run power-1 measured idle standard-cell power at 40.1% of full load and partial load at 67.4%, both over their bounds, because only the lanes, the history and the normalizer datapaths had clock gates. The change adds the unit gates that this plan calls for (see Power below) and changes no port behaviour. The outline stays as fixed above, and the floorplan script now takes it as fixed figures instead of computing it from the netlist.
+
 Power grid
 ----------
 
@@ -117,7 +119,24 @@ Signals route on Metal1 to Metal5. The grid uses Metal1 follow-pins, Metal5 stri
 Power
 -----
 
-Clock gates (sg13g2_slgcp_1, test enable on scan_en) sit high in the tree, one per unit and per lane, so that the idle clock stops at the gates. A lane that holds a disabled band in the current slot keeps its coefficient and operand registers and its accumulators still, and its coefficient reads are skipped. The pair register is clocked once per period, and the level RAMs are enabled only for enabled groups. The RAMs take about half of full-load power, so partial load meets its bound only because coefficient reads scale with the enabled bands.
+Clock gates (sg13g2_slgcp_1, test enable on scan_en) sit high in the tree, one per unit and per lane, so that the idle clock stops at the gates. A unit gate is enabled in every cycle in which one of the unit's registers can change: a valid flag in its pipeline, a strobe that still has to clear, or an input that starts work. Registers that load together on one condition have a gate of their own on that condition. Only the reset synchronizers, the crossing buffer's pointers and their synchronizers, and the rank network's configuration registers run on the free clocks.
+
+=================  =========================================================  =====
+Unit               Gates                                                      Count
+=================  =========================================================  =====
+front end          unit                                                       1
+sequencer          unit                                                       1
+history            shift, pair load, tap bus                                  3
+MAC lane (x4)      control, capture, hold (even lanes), operand, product,     26
+                   accumulator, result
+level (x2)         unit, write data, old word, sum of each group              12
+normalizer (x4)    control, datapath window                                   8
+rank network       unit, bank of each group, comparators, ranks, word         7
+crossing buffer    write data, pin register, hold register                    3
+host interface     data                                                       1
+=================  =========================================================  =====
+
+A lane that holds a disabled band in the current slot keeps its coefficient and operand registers and its accumulators still, and its coefficient reads are skipped. The pair register is clocked once per period, and the level RAMs are enabled only for enabled groups. The RAMs take about half of full-load power, so partial load meets its bound only because coefficient reads scale with the enabled bands.
 
 Idle standard-cell power (no A-scan, configuration loaded) must stay within 15% of full load, and partial load within 65%. Partial load is half of the bands (8 of 16 in the first plan). At B = 12 it is measured with 6 bands, once with bands 0 to 5 and once with the even bands, and the larger figure counts. Each state's power comes from its own simulation of the final netlist with extracted parasitics.
 

@@ -196,43 +196,36 @@ DR-12    lengths, every run                an A-scan whose length is not a multi
 Surviving mutants
 -----------------
 
-The mutation check of the sign-off draws mutants of the RTL and counts one as caught when a run fails or hangs. Before the stimulus below was added, its default draw left ten survivors. Four of them change host words for a legal input and are now caught by the rules and lengths runs. The other six change no port for any legal input, for the reasons given in the table. The check itself now sets mutant 8 aside and draws another in its place, so five survivors remain, and the runs catch 29 of 30 mutants over all modules and 16 of 20 in control logic.
+The mutation check of the sign-off draws mutants of the RTL and counts one as caught when a run fails or hangs. On the RTL of commit 16702f1 its default draw first left ten survivors. Four of them changed host words for a legal input and were then caught by new stimulus in the rules and lengths runs (a full-scale page held for 140 periods, divisors just above a whole quotient, a band that sets and clears saturation in consecutive periods, idle cycles inside configuration packets).
+
+The unit clock gates of commit aef5a53 changed the RTL, so the draw changed with it. On that RTL the runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic (run bench-2 in runs/). The check sets mutants 7, 18, 94 and 103 aside by its own rule and draws others in their place. The six survivors change no port for any legal input, for the reasons below. These reasons rest on reading the RTL, not on a proof.
 
 ======  ==================================================  ========================================================
-Mutant  Change                                              Outcome
+Mutant  Change                                              Why no port changes
 ======  ==================================================  ========================================================
-8       u_sequencer: bit 3 of tap_cycle inverted on its     Not visible. tap_cycle is read only while tap_valid is
-        hold path, so the tap counter toggles while         high, and tap_valid rises only in the cycle in which
-        tap_valid is low                                    pair_load clears tap_cycle to zero.
-17      g_level[1]: bit 21 of the level sum read as 0 for   Caught by lengths. The full-scale page holds a band at
-        group 1 (band 6 or 7)                               an envelope of 16384 for 140 periods, so S passes 2^21
-                                                            and the band's words change.
-22      g_normalizer[1]: bit 1 of the divisor held at 1     Caught by rules. A level sum whose exact quotient 2^40/M
-        after the first quotient bit (bands 1, 5 and 9)     lies just above a whole number gets r one too small, and
-                                                            the word is one lower.
-27      g_level[1], envelope of lane 2: bit 14 of abs(Q)    Not visible. Bit 14 is set only for abs(Q) = 16384, but
-        held at 0                                           d_k lies within plus or minus 4095, so abs(A_Q) is at
-                                                            most 16 x 2048 x 4095 and abs(Q) at most 16380.
-90      g_normalizer[3]: shift_divide loaded in every       Not visible. shift_scale changes only on an input token,
-        clocked cycle except the load cycle                 tokens of a lane are 16 cycles apart, and the clock
-                                                            window stays open up to the product stage, so the
-                                                            product stage reads the same shift.
-91      g_lane[1]: the result registers loaded in every     Not visible. The result registers still hold the final
-        enabled accumulator cycle, not only after the last  sum in the cycle in which result_valid is high, and the
-        tap                                                 running level reads them only in that cycle.
-95      u_rank: start_last loaded in every cycle except     Not visible. The entry in queue[0] is written at least
-        when lane 0 delivers                                16 cycles before lane 0 delivers it, because a new slot
-                                                            goes to queue[1] while an entry waits, so the value
-                                                            loaded a cycle early is the same.
-104     u_sequencer: tag_first inverted at its output,      Not visible. The flag toggles in every cycle after its
-        hold path included                                  launch and is read by result_trigger exactly 21 cycles
-                                                            later, an odd count, so the two inversions cancel.
-105     g_normalizer[3]: out_saturated loaded in every      Caught by rules. The flag then reports the previous
-        clocked cycle except the output cycle (bands 3, 7   enabled band of the lane, and each band alone now sets
-        and 11)                                             and clears saturation in consecutive periods.
-107     u_fe: take_config follows main_user without take,   Caught by rules. A coefficient load and a header with
-        so a configuration word is used again in every      idle cycles between their words then write the wrong
-        cycle without a new word                            coefficients and enables.
+32      g_level[1], envelope of lane 2: bit 14 of abs(Q)    Bit 14 is set only for abs(Q) = 16384, but d_k lies
+        held at 0                                           within plus or minus 4095, so abs(A_Q) is at most
+                                                            16 x 2048 x 4095 and abs(Q) at most 16380.
+91      g_normalizer[3]: shift_divide loaded in every       shift_scale changes only on an input token, tokens of a
+        clocked cycle except the load cycle                 lane are 16 cycles apart, and the clock window stays
+                                                            open up to the product stage, so the product stage
+                                                            reads the same shift.
+92      g_lane[1]: the result registers loaded in every     The result registers still hold the final sum in the
+        enabled accumulator cycle, not only after the last  cycle in which result_valid is high, and the running
+        tap                                                 level reads them only in that cycle.
+97      u_rank: start_last and start_index loaded in every  The load comes one or more clocked cycles early from the
+        clocked cycle except when lane 0 delivers           entry in queue[0], which a new slot never overwrites
+                                                            while it waits, and every entry of one period carries
+                                                            the same index and last flag.
+99      g_lane[3]: result_valid has no reset                It is written in every cycle of a period, and outside one
+                                                            it only captures lane 3's magnitudes in the level unit,
+                                                            which result_enable (reset) then masks and the next slot
+                                                            overwrites.
+112     u_sequencer: read strobe of coefficient RAM 1       The extra reads fall in slots of disabled bands, whose
+        stuck at 1                                          capture gates stay shut, or outside periods, when no
+                                                            lane captures. A coefficient write still writes, and
+                                                            the RAM model passes the written word through to its
+                                                            output, which no lane captures then.
 ======  ==================================================  ========================================================
 
 Scan shift

@@ -15,7 +15,18 @@ foreach master [lsort -unique [lmap inst [macro_insts] {[$inst getMaster] getNam
   read_liberty $sram_dir/lib/${master}_$ram_corner.lib
 }
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/ssp_func.sdc
+
+# constraints without the port drive
+# write_timing_model would count the clock port's driving cell into every arc,
+# which makes hold at the level above look better than it is
+set sdc_in [open $project_root/constraints/ssp_func.sdc]
+set sdc_lines [lsearch -all -inline -not -regexp [split [read $sdc_in] "\n"] {^\s*set_driving_cell}]
+close $sdc_in
+set view_sdc $build_dir/views_model_$corner.sdc
+set sdc_out [open $view_sdc w]
+puts $sdc_out [join $sdc_lines "\n"]
+close $sdc_out
+read_sdc $view_sdc
 read_spef $build_dir/final_$corner.spef
 
 # timing model
