@@ -34,9 +34,11 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
   -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # leaf nets of a tree, found through its buffers and never through a clock gate
+# a net that feeds clock gates is a leaf too, since most registers sit behind a
+# gate and the free leaves near a RAM may feed gates only
 proc leaf_nets {net} {
   set leaves {}
-  set feeds_register 0
+  set feeds_sink 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
       continue
@@ -45,11 +47,11 @@ proc leaf_nets {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} {
       lappend leaves {*}[leaf_nets [[$inst findITerm X] getNet]]
-    } elseif {![string match sg13g2_*lgcp_* $master]} {
-      set feeds_register 1
+    } else {
+      set feeds_sink 1
     }
   }
-  if {$feeds_register} {
+  if {$feeds_sink} {
     lappend leaves $net
   }
   return $leaves
