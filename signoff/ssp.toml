@@ -60,7 +60,8 @@ says = "XCHECK FAIL"
 [[fault]]
 name = "coefficient_ram_turned"
 build = "DATABASE=build/ssp/base/placed.odb openroad -no_init -exit tests/faults/rotate_coef_ram.tcl"
-command = "openroad -no_init -exit flow/check_floorplan.tcl"
+# the stage folder is named here, since make signoff exports its own BUILD_DIR
+command = "BUILD_DIR=build/ssp/base openroad -no_init -exit flow/check_floorplan.tcl"
 says = "FAIL"
 needs = ["build/ssp/base/floorplan.odb", "build/ssp/base/placed.odb"]
 
