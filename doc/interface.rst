@@ -98,7 +98,7 @@ For each band b, with the coefficients cI and cQ of the active page,
 
    I = \lfloor (A_I + 4096) / 8192 \rfloor, \qquad Q = \lfloor (A_Q + 4096) / 8192 \rfloor
 
-I and Q are 16-bit two's-complement values (their range is -16384 to 16384). The envelope, with a = max(|I|, |Q|) and m = min(|I|, |Q|), is
+I and Q are 16-bit two's-complement values (their range is -16384 to 16384). The envelope, with a = max(abs(I), abs(Q)) and m = min(abs(I), abs(Q)), is
 
 .. math::
 

@@ -10,12 +10,12 @@ B was set from the trial synthesis, which was to bring the block nearest 32,000 
 Clocks, resets and modes
 ------------------------
 
-=========  ======  =========================  =======  ==================================================
-Clock      Period  Uncertainty setup / hold   Edge     Domain
-=========  ======  =========================  =======  ==================================================
-clk_core   8.0 ns  240 / 50 ps                south    front-end stream, datapath, crossing-buffer write
-clk_fab    10.0 ns 300 / 50 ps                north    crossing-buffer read, host stream
-=========  ======  =========================  =======  ==================================================
+=========  =======  =========================  =======  ==================================================
+Clock      Period   Uncertainty setup / hold   Edge     Domain
+=========  =======  =========================  =======  ==================================================
+clk_core   8.0 ns   240 / 50 ps                south    front-end stream, datapath, crossing-buffer write
+clk_fab    10.0 ns  300 / 50 ps                north    crossing-buffer read, host stream
+=========  =======  =========================  =======  ==================================================
 
 The clocks are asynchronous to each other. In scan shift both run at 50 ns. The modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1, scan_en = 1), each with its own constraint file.
 
@@ -26,23 +26,23 @@ Datapath
 
 Four MAC lanes each compute one band at a time. Lane l serves bands l, l+4, l+8 and l+12 in band groups g = 0 to B/4 - 1.
 
-=====================  =========================================================================  ============================
-Unit                   Function                                                                   Storage
-=====================  =========================================================================  ============================
-front-end interface    AXI4-Stream slave with skid register, packet parser, configuration,        flops
-                       coefficient writes, hold-off rules
-history                32 samples of 12 bits, cleared at each A-scan's first sample; pre-adder    800 flops
-                       into a pair register of 16 sums and 16 differences, loaded once a period
-sequencer              period start, group and tap counters, period number, fill and flags        flops
-MAC lanes (4)          one 13 x 12 product for I and one for Q per cycle, 29-bit accumulators,   2 x RM_IHPSG13_1P_256x48
-                       I and Q rounded half-up to 16 bits
-envelope (4)           max(abs I, abs Q) + min/4 + min/8                                          flops
-running level (4)      per band, sum of the last F envelopes (24 bits), F = min(n, 256)          2 x RM_IHPSG13_1P_512x64
-normalizer (4)         reciprocal of the level's sum, then e * F * r, saturating to 16 bits      flops
-rank network           order statistic over enabled bands, or the polarity rule                  flops
-crossing buffer        asynchronous FIFO, 10-bit Gray pointers                                   RM_IHPSG13_2P_512x32
-host interface         AXI4-Stream master with one output register                                flops
-=====================  =========================================================================  ============================
+===================  ========================================================================  ========================
+Unit                 Function                                                                  Storage
+===================  ========================================================================  ========================
+front-end interface  AXI4-Stream slave with skid register, packet parser, configuration,       flops
+                     coefficient writes, hold-off rules
+history              32 samples of 12 bits, cleared at each A-scan's first sample; pre-adder   800 flops
+                     into a pair register of 16 sums and 16 differences, loaded once a period
+sequencer            period start, group and tap counters, period number, fill and flags       flops
+MAC lanes (4)        one 13 x 12 product for I and one for Q per cycle, 29-bit accumulators,   2 x RM_IHPSG13_1P_256x48
+                     I and Q rounded half-up to 16 bits
+envelope (4)         max(abs I, abs Q) + min/4 + min/8                                         flops
+running level (4)    per band, sum of the last F envelopes (24 bits), F = min(n, 256)          2 x RM_IHPSG13_1P_512x64
+normalizer (4)       reciprocal of the level's sum, then e * F * r, saturating to 16 bits      flops
+rank network         order statistic over enabled bands, or the polarity rule                  flops
+crossing buffer      asynchronous FIFO, 10-bit Gray pointers                                   RM_IHPSG13_2P_512x32
+host interface       AXI4-Stream master with one output register                               flops
+===================  ========================================================================  ========================
 
 A period starts in the cycle after the history takes its closing sample, if the engine is free, and otherwise as soon as the engine finishes the period before. At one sample every eight cycles the engine is always free, because it needs exactly 4B cycles per period and starts the next one without a bubble. The pair register is loaded once at the start and held for the period. A tap multiplexer at the history drives a registered 26-bit pair bus (sum and difference of one tap) to all four lanes, and each lane captures it into its own operand register only in slots whose band is enabled. Each lane runs its B/4 groups back to back, 16 cycles each.
 
@@ -95,19 +95,17 @@ Data flows from south to north and the layout is mirrored about the vertical cen
 RTL freeze
 ----------
 
-The RTL is frozen at commit 16702f1, the last commit that changed ``rtl/``. The outline is fixed with it, as the floorplan script computed it from that RTL's synthesis and the floorplan check measured it (run route-1 in runs/):
+The RTL was frozen at commit 16702f1. The outline is fixed with it, as the floorplan script computed it from that RTL's synthesis. The utilization below is the floorplan check's measurement in that outline, at the freeze (run route-1 in runs/) and after the one later change (route-2):
 
-==========================  ===============================
-Figure                      Value
-==========================  ===============================
-die                         3093.12 x 786.24 um (2.432 mm2)
-core                        3073.92 x 771.12 um, aspect 3.99
-utilization at floorplan    52.00%
-utilization after placement 54.75%
-utilization after routing   57%
-==========================  ===============================
-
-A later change to the RTL needs a reason from a report, a review or a failing test, and the same review as the plan.
+===========================  ================================  =====================
+Figure                       route-1 (RTL 16702f1)             route-2 (RTL aef5a53)
+===========================  ================================  =====================
+die                          3093.12 x 786.24 um (2.432 mm2)   same
+core                         3073.92 x 771.12 um, aspect 3.99  same
+utilization at floorplan     52.00%                            51.80%
+utilization after placement  54.75%                            54.56%
+utilization after routing    57%                               57%
+===========================  ================================  =====================
 
 One change has been made since the freeze, at commit aef5a53. Run power-1 measured idle standard-cell power at 40.1% of full load and partial load at 67.4%, both over their bounds, because only the lanes, the history and the normalizer datapaths had clock gates. The change adds the unit gates that this plan calls for (see Power below) and changes no port behaviour. The outline stays as fixed above, and the floorplan script now takes it as fixed figures instead of computing it from the netlist.
 
@@ -119,7 +117,7 @@ Signals route on Metal1 to Metal5. The grid uses Metal1 follow-pins, Metal5 stri
 Power
 -----
 
-Clock gates (sg13g2_slgcp_1, test enable on scan_en) sit high in the tree, one per unit and per lane, so that the idle clock stops at the gates. A unit gate is enabled in every cycle in which one of the unit's registers can change: a valid flag in its pipeline, a strobe that still has to clear, or an input that starts work. Registers that load together on one condition have a gate of their own on that condition. Only the reset synchronizers, the crossing buffer's pointers and their synchronizers, and the rank network's configuration registers run on the free clocks.
+Clock gates (sg13g2_slgcp_1, test enable on scan_en) sit high in the tree, one per unit and per lane, so that the idle clock stops at the gates. A unit gate is enabled in every cycle in which one of the unit's registers can change: a valid flag in its pipeline, a strobe that still has to clear, or an input that starts work. Registers that load together on one condition have a gate of their own on that condition. Only the reset synchronizers, the crossing buffer's pointers, synchronizers and flags, the host valid flag and the rank network's configuration registers run on the free clocks.
 
 =================  =========================================================  =====
 Unit               Gates                                                      Count

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Timing in ns at the slow corner for setup and the worst corner for hold, both modes. DRC counts the router's markers up to detailed routing and the kit's decks at sign-off.
+Timing in ns at the slow corner for setup and the worst corner for hold, both modes. DRC counts the router's markers up to detailed routing and the kit's decks at sign-off. Cells are placed instances up to signoff-1 and synthesized cells from route-2 on.
 
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================
 Run                  Stage reached        WNS core/fab    TNS    Hold    Overflow  DRC    Cells  Area (mm2)
@@ -12,4 +12,6 @@ placement-1          detailed placement   +0.340/+1.810   0      n/a     n/a    
 route-1              detailed routing     +0.450/+1.822   0      -0.043  0         0      53307  2.370 core
 route-1 ECO          ECO, GDS             +0.450/+1.763   0      +0.052  0         0      53307  2.370 core
 signoff-1            full sign-off        +0.450/+1.763   0      +0.052  0         0      53307  0.751 cells
+route-2              clean make signoff   +0.249/+1.648   0      +0.039  0         0      44598  2.370 core
+signoff-2            full sign-off        +0.249/+1.648   0      +0.039  0         0      44598  0.753 cells
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================

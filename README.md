@@ -6,28 +6,28 @@ Hwamei-SSP is the split-spectrum grain-noise suppressor of a portable ultrasonic
 
 ## Status
 
-The block has been taken from RTL to GDS. `signoff run signoff/ssp.toml` gives **SIGNOFF PASS** (run signoff-1 in `runs/`), but the design is **not signed off**: the project's power check fails both power targets, which the sign-off command does not measure. Both misses stand in `signoff/pending`. `make signoff` has not yet been run end to end from a clean checkout: signoff-1 ran the command on the stages as they were built in this checkout. The RTL is frozen at commit 16702f1. The design is flat, so the sign-off command's timing is already the flat timing of the block. Figures come from the runs recorded in `runs/`, on the flow of commit 0051037 and the RTL of commit 16702f1.
+The block has been taken from RTL to GDS. It is **not yet signed off**, because the only `make signoff` run from a clean checkout so far did not end in SIGNOFF PASS, although every target is met. `make signoff` was run from a fresh clone with an empty build folder (run route-2 in `runs/`): it rebuilt every stage and ran the project's own checks, which all passed (scan shift, four-state, floorplan, idle and partial power). In that run the sign-off command failed two checks that concern the project's records, not the design: the figures recorded from signoff-1 and a planted fault whose command read the wrong database under make. After the correction, `signoff run signoff/ssp.toml --record` on the same files gave **SIGNOFF PASS** (run signoff-2). The RTL was frozen at commit 16702f1, and one change was made after the freeze, with its reason from run power-1: the unit clock gates of commit aef5a53. The design is flat, so the sign-off command's timing is already the flat timing of the block.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 240 ps | no negative slack | +0.450 ns func, +0.743 ns shift | signoff-1, 0051037 |
-| Hold, every corner and mode (50 ps) | no negative slack | +0.052 ns (fast corner) | signoff-1, 0051037 |
-| clk_fab setup, slow corner, 300 ps | no negative slack | +1.763 ns (flow's report) | route-1, 0051037 |
-| Port budgets (fe_* 3.6 ns, host_* 4.0 ns, mean arrival) | met | met, port register skew 0.174 ns | signoff-1, 0051037 |
-| Modes | func and shift | both pass, slow, typical and fast corners | signoff-1, 0051037 |
-| Output rate | one word every 4B = 48 cycles (ratio at most 1.01) | 48 cycles, ratio 1.00 | signoff-1 bench, 0051037 |
-| Samples held off within an A-scan | 0 | 0 | signoff-1 bench, 0051037 |
-| Rank latency | at most 6 cycles | 5 by construction, RTL assertion in every run | signoff-1 bench, 0051037 |
-| Static IR drop | 3% per rail | 0.16% (VSS), 0.10% (VDD) | signoff-1, 0051037 |
-| Outline | 4:1, long edges north and south, 52% | core 3073.92 x 771.12 um, die 3093.12 x 786.24 um, 52.0% | placement-1, 5caa242 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | signoff-1, 0051037 |
-| DRC, LVS | clean | 0 markers (main decks, extra rules left out as at a release), LVS clean | signoff-1, 0051037 |
-| Idle standard-cell power | at most 15% of full load | **40.1% (missed)** | power-1, 9e6c1b6 |
-| Partial load (half the bands) | at most 65% of full load | **67.4% (missed)** | power-1, 9e6c1b6 |
-| Full-load power (typical corner) | reported | 60.61 mW | power-1, 9e6c1b6 |
-| Standard cells | about 32,000 | 45,294 synthesized, 53,307 placed (B = 12) | trial-synthesis 6807533, signoff-1 0051037 |
+| clk_core setup, slow corner, 5% OCV, 240 ps | no negative slack | +0.249 ns func, +3.564 ns shift | signoff-2, f5272a1 |
+| Hold, every corner and mode (50 ps) | no negative slack | +0.039 ns (fast corner, both modes) | signoff-2, f5272a1 |
+| clk_fab setup, slow corner, 300 ps | no negative slack | +1.648 ns (flow's report) | route-2, f5272a1 |
+| Port budgets (fe_* 3.6 ns, host_* 4.0 ns, mean arrival) | met | met, port register skew 0.150 ns | signoff-2, f5272a1 |
+| Modes | func and shift | both pass, slow, typical and fast corners | signoff-2, f5272a1 |
+| Output rate | one word every 4B = 48 cycles (ratio at most 1.01) | 48 cycles, ratio 1.00 | signoff-2 bench, f5272a1 |
+| Samples held off within an A-scan | 0 | 0 | signoff-2 bench, f5272a1 |
+| Rank latency | at most 6 cycles | 5 by construction, RTL assertion in every run | signoff-2 bench, f5272a1 |
+| Static IR drop | 3% per rail | 0.15% (VSS), 0.10% (VDD) | signoff-2, f5272a1 |
+| Outline | 4:1, long edges north and south, 52% | core 3073.92 x 771.12 um, die 3093.12 x 786.24 um, 51.8% | route-2, f5272a1 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | signoff-2, f5272a1 |
+| DRC, LVS | clean | 0 markers (main decks, extra rules left out as at a release), LVS clean | signoff-2, f5272a1 |
+| Idle standard-cell power | at most 15% of full load | 8.8% (3.72 mW) | power-2, f5272a1 |
+| Partial load (half the bands) | at most 65% of full load | 61.2% (bands 0 to 5; even bands 59.3%) | power-2, f5272a1 |
+| Full-load power (typical corner) | reported | 51.86 mW | power-2, f5272a1 |
+| Standard cells | about 32,000 | 44,598 synthesized (B = 12) | signoff-2, f5272a1 |
 
-The specification planned about 32,000 cells at B = 16. The trial synthesis gave 50,287 cells at B = 16 and 45,299 at B = 12, so B was set to 12, the nearer of the two (runs/trial-synthesis.rst). The kit's extra DRC rules are left out (`decks.extra_rules = false`); a run with them had not finished after 70 minutes. The power misses come from flip-flops and clock buffers that no clock gate stops (runs/power-1.rst).
+The specification planned about 32,000 cells at B = 16. The trial synthesis gave 50,287 cells at B = 16 and 45,299 at B = 12, so B was set to 12, the nearer of the two (runs/trial-synthesis.rst). The locked limits plan 64,000 cells, which misstates the specification; this stands in `signoff/pending` as lock_cells. The kit's extra DRC rules are left out (`decks.extra_rules = false`), as the command does for a release of over 10,000 cells, and the command did not check density.
 
 ## Using it
 
@@ -43,7 +43,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make signoff` | rebuilds everything to GDS, runs `signoff run signoff/ssp.toml` and the project's own checks (scan shift, four-state, floorplan, power states) |
 | `make scan-sim`, `make power` | scan shift through all nine chains of the final netlist; power of the full, idle and partial loads against the targets |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone it took 16 minutes with `NUM_CORES=4`.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone it took 16 minutes with `NUM_CORES=4`. `make signoff` took 94 minutes from a clean clone with `NUM_CORES=8` (route-2).
 
 ## Layout of the repository
 
