@@ -52,3 +52,19 @@ power:
 picture: $(stage_dir)/final.gds
 	klayout -b -r flow/gds_image.py -rd gds=$(stage_dir)/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd png=$(stage_dir)/final.png -rd width=1600 -rd height=420
+
+# stricter antenna deck, outside make signoff
+# only a diode on the net protects a gate here, so a driver that only a higher
+# metal joins does not hide a long run below it. The deck is made from the
+# kit's at run time.
+antenna_decks := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+
+antenna-strict: $(stage_dir)/final.gds
+	mkdir -p $(BUILD)/antenna-strict
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(antenna_decks)'|" $(antenna_decks)/antenna.drc > $(BUILD)/antenna-strict/strict.drc
+	klayout -b -r $(BUILD)/antenna-strict/strict.drc -rd input=$(stage_dir)/final.gds -rd topcell=ssp \
+	  -rd report=$(BUILD)/antenna-strict/antenna.lyrdb > $(BUILD)/antenna-strict/klayout.log 2>&1
+	python3 tests/antenna/strict_markers.py $(BUILD)/antenna-strict/antenna.lyrdb

@@ -41,6 +41,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make final gds views` | clock tree, routing, ECO, final database, netlist, SPEF, GDS and the hand-off views (LEF, Liberty at slow and fast, netlist, SDC) in `build/ssp/base/` |
 | `make signoff` | rebuilds everything to GDS, runs `signoff run signoff/ssp.toml` and the project's own checks (scan shift, four-state, floorplan, power states) |
+| `make antenna-strict` | the kit's antenna deck made stricter at run time (only a diode protects a gate) on the final GDS, outside `make signoff` (about 25 minutes) |
 | `make scan-sim`, `make power` | scan shift through all nine chains of the final netlist; power of the full, idle and partial loads against the targets |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone it took 16 minutes with `NUM_CORES=4`. `make signoff` took 94 minutes from a clean clone with `NUM_CORES=8` (route-2).
