@@ -14,4 +14,5 @@ route-1 ECO          ECO, GDS             +0.450/+1.763   0      +0.052  0      
 signoff-1            full sign-off        +0.450/+1.763   0      +0.052  0         0      53307  0.751 cells
 route-2              clean make signoff   +0.249/+1.648   0      +0.039  0         0      44598  2.370 core
 signoff-2            full sign-off        +0.249/+1.648   0      +0.039  0         0      44598  0.753 cells
+signoff-3            clean make signoff   +0.187/+1.626   0      +0.041  0         0      44598  0.753 cells
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================

@@ -6,28 +6,35 @@ Hwamei-SSP is the split-spectrum grain-noise suppressor of a portable ultrasonic
 
 ## Status
 
-The block has been taken from RTL to GDS. It is **not yet signed off**, because the only `make signoff` run from a clean checkout so far did not end in SIGNOFF PASS, although every target is met. `make signoff` was run from a fresh clone with an empty build folder (run route-2 in `runs/`): it rebuilt every stage and ran the project's own checks, which all passed (scan shift, four-state, floorplan, idle and partial power). In that run the sign-off command failed two checks that concern the project's records, not the design: the figures recorded from signoff-1 and a planted fault whose command read the wrong database under make. After the correction, `signoff run signoff/ssp.toml --record` on the same files gave **SIGNOFF PASS** (run signoff-2). The RTL was frozen at commit 16702f1, and one change was made after the freeze, with its reason from run power-1: the unit clock gates of commit aef5a53. The design is flat, so the sign-off command's timing is already the flat timing of the block.
+The block is **signed off**. `make signoff` from a fresh clone of commit 8065510 with an empty build folder rebuilt every stage from synthesis to GDS, gave **SIGNOFF PASS** from the sign-off command (31 checks passed) and passed every one of the project's own checks: scan shift, four-state, floorplan and the idle and partial power targets (run signoff-3 in `runs/`, 97 minutes at 8 threads). The RTL was frozen at commit 16702f1, and one change was made after the freeze, with its reason from run power-1: the unit clock gates of commit aef5a53. The design is flat, so the sign-off command's timing is already the flat timing of the block. The open items below are outside what the command and the targets judge.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 240 ps | no negative slack | +0.249 ns func, +3.564 ns shift | signoff-2, f5272a1 |
-| Hold, every corner and mode (50 ps) | no negative slack | +0.039 ns (fast corner, both modes) | signoff-2, f5272a1 |
-| clk_fab setup, slow corner, 300 ps | no negative slack | +1.648 ns (flow's report) | route-2, f5272a1 |
-| Port budgets (fe_* 3.6 ns, host_* 4.0 ns, mean arrival) | met | met, port register skew 0.150 ns | signoff-2, f5272a1 |
-| Modes | func and shift | both pass, slow, typical and fast corners | signoff-2, f5272a1 |
-| Output rate | one word every 4B = 48 cycles (ratio at most 1.01) | 48 cycles, ratio 1.00 | signoff-2 bench, f5272a1 |
-| Samples held off within an A-scan | 0 | 0 | signoff-2 bench, f5272a1 |
-| Rank latency | at most 6 cycles | 5 by construction, RTL assertion in every run | signoff-2 bench, f5272a1 |
-| Static IR drop | 3% per rail | 0.15% (VSS), 0.10% (VDD) | signoff-2, f5272a1 |
-| Outline | 4:1, long edges north and south, 52% | core 3073.92 x 771.12 um, die 3093.12 x 786.24 um, 51.8% | route-2, f5272a1 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | signoff-2, f5272a1 |
-| DRC, LVS | clean | 0 markers (main decks, extra rules left out as at a release), LVS clean | signoff-2, f5272a1 |
-| Idle standard-cell power | at most 15% of full load | 8.8% (3.72 mW) | power-2, f5272a1 |
-| Partial load (half the bands) | at most 65% of full load | 61.2% (bands 0 to 5; even bands 59.3%) | power-2, f5272a1 |
-| Full-load power (typical corner) | reported | 51.86 mW | power-2, f5272a1 |
-| Standard cells | about 32,000 | 44,598 synthesized (B = 12) | signoff-2, f5272a1 |
+| clk_core setup, slow corner, 5% OCV, 240 ps | no negative slack | +0.187 ns func, +3.553 ns shift | signoff-3, 8065510 |
+| Hold, every corner and mode (50 ps) | no negative slack | +0.041 ns (fast corner, both modes) | signoff-3, 8065510 |
+| clk_fab setup, slow corner, 300 ps | no negative slack | +1.626 ns (flow's report) | signoff-3, 8065510 |
+| Port budgets (fe_* 3.6 ns, host_* 4.0 ns, mean arrival) | met | met, port register skew 0.148 ns | signoff-3, 8065510 |
+| Modes | func and shift | both pass, slow, typical and fast corners | signoff-3, 8065510 |
+| Output rate | one word every 4B = 48 cycles (ratio at most 1.01) | 48 cycles, ratio 1.00 | signoff-3 bench, 8065510 |
+| Samples held off within an A-scan | 0 | 0 | signoff-3 bench, 8065510 |
+| Rank latency | at most 6 cycles | 5 by construction, RTL assertion in every run | signoff-3 bench, 8065510 |
+| Static IR drop | 3% per rail | 0.15% (VSS), 0.10% (VDD) | signoff-3, 8065510 |
+| Outline | 4:1, long edges north and south, 52% | core 3073.92 x 771.12 um, die 3093.12 x 786.24 um, 51.8% | signoff-3, 8065510 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | signoff-3, 8065510 |
+| DRC, LVS | clean | 0 markers (main decks, extra rules left out as at a release), LVS clean | signoff-3, 8065510 |
+| Idle standard-cell power | at most 15% of full load | 8.8% (3.72 mW) | signoff-3 (make power), 8065510 |
+| Partial load (half the bands) | at most 65% of full load | 61.2% (bands 0 to 5; even bands 59.3%) | signoff-3 (make power), 8065510 |
+| Full-load power (typical corner) | reported | 51.86 mW | signoff-3, 8065510 |
+| Standard cells | about 32,000 | 44,598 synthesized (B = 12) | signoff-3, 8065510 |
 
-The specification planned about 32,000 cells at B = 16. The trial synthesis gave 50,287 cells at B = 16 and 45,299 at B = 12, so B was set to 12, the nearer of the two (runs/trial-synthesis.rst). The locked limits plan 64,000 cells, which misstates the specification; this stands in `signoff/pending` as lock_cells. The kit's extra DRC rules are left out (`decks.extra_rules = false`), as the command does for a release of over 10,000 cells, and the command did not check density.
+The specification planned about 32,000 cells at B = 16. The trial synthesis gave 50,287 cells at B = 16 and 45,299 at B = 12, so B was set to 12, the nearer of the two (runs/trial-synthesis.rst). The locked limits plan 64,000 cells, which misstates the specification; this stands in `signoff/pending` as lock_cells. Power figures come from the gate-level runs of each state, without cell delays, so glitch power is left out (runs/power-2.rst for the breakdown).
+
+### Open items
+
+- The stricter antenna deck (`make antenna-strict`) finds one net over the ratio, 224 against 200, at gates inside the crossing buffer's RAM in line with A_ADDR[2], whose repair buffer sits 265 um away (runs/antenna-1.rst). The kit's deck, the router and the sign-off command pass it. A diode beside the pin was not added.
+- The kit's extra DRC rules are left out (`decks.extra_rules = false`), as the command does for a release of over 10,000 cells, and the command did not check density. A separate run of the command with the extra rules (`--only drc`) on the route-2 GDS had found 0 markers in four of its six extra rule groups and in the main decks after two hours; the other two groups had not finished when this was written.
+- The five surviving mutants of the control logic are explained as invisible at the ports in doc/verification.rst; that rests on reading the RTL, not on a proof.
+- Two clean runs of the same flow matched exactly through global routing and differed slightly after detailed routing (setup +0.249 and +0.187 ns), so a rebuild repeats the result only to that degree.
 
 ## Using it
 
