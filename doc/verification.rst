@@ -198,7 +198,7 @@ Surviving mutants
 
 The mutation check of the sign-off draws mutants of the RTL and counts one as caught when a run fails or hangs. On the RTL of commit 16702f1 its default draw first left ten survivors. Four of them changed host words for a legal input and were then caught by new stimulus in the rules and lengths runs (a full-scale page held for 140 periods, divisors just above a whole quotient, a band that sets and clears saturation in consecutive periods, idle cycles inside configuration packets).
 
-The unit clock gates of commit aef5a53 changed the RTL, so the draw changed with it. On that RTL the runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic (run bench-2 in runs/). The check sets mutants 7, 18, 94 and 103 aside by its own rule and draws others in their place. The six survivors change no port for any legal input, for the reasons below. These reasons rest on reading the RTL, not on a proof.
+The unit clock gates of commit aef5a53 changed the RTL, so the draw changed with it. On that RTL the runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic (runs signoff-2 and signoff-3 in runs/). The check sets mutants 7, 18, 94 and 103 aside by its own rule and draws others in their place. The six survivors change no port for any legal input, for the reasons below. These reasons rest on reading the RTL, not on a proof.
 
 ======  ==================================================  ========================================================
 Mutant  Change                                              Why no port changes
