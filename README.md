@@ -51,7 +51,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make antenna-strict` | the kit's antenna deck made stricter at run time (only a diode protects a gate) on the final GDS, outside `make signoff` (about 25 minutes) |
 | `make scan-sim`, `make power` | scan shift through all nine chains of the final netlist; power of the full, idle and partial loads against the targets |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone it took 16 minutes with `NUM_CORES=4`. `make signoff` took 94 minutes from a clean clone with `NUM_CORES=8` (route-2).
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone with an empty HOME it took 8 minutes with `NUM_CORES=8` (commit 4e99647) and 16 minutes with `NUM_CORES=4` (commit 33f00c5). `make signoff` took 97 minutes from a clean clone with `NUM_CORES=8` (signoff-3).
 
 ## Layout of the repository
 
