@@ -32,7 +32,7 @@ The specification planned about 32,000 cells at B = 16. The trial synthesis gave
 ### Open items
 
 - The stricter antenna deck (`make antenna-strict`) finds one net over the ratio, 224 against 200, at gates inside the crossing buffer's RAM in line with A_ADDR[2], whose repair buffer sits 265 um away (runs/antenna-1.rst). The kit's deck, the router and the sign-off command pass it. A diode beside the pin was not added.
-- The kit's extra DRC rules are left out (`decks.extra_rules = false`), as the command does for a release of over 10,000 cells, and the command did not check density. A separate run of the command with the extra rules (`--only drc`) on the route-2 GDS had found 0 markers in four of its six extra rule groups and in the main decks after two hours; the other two groups had not finished when this was written.
+- The kit's extra DRC rules are left out (`decks.extra_rules = false`), as the command does for a release of over 10,000 cells, and the command did not check density. A separate run of the command with the extra rules (`signoff run --only drc` on a copy of the configuration with `extra_rules = true`) on the route-2 GDS passed with 0 markers from 862 rules in 2 hours 45 minutes (runs/drc-extra-1.rst). It was not repeated on the signoff-3 GDS, whose detailed routing differs slightly.
 - The five surviving mutants of the control logic are explained as invisible at the ports in doc/verification.rst; that rests on reading the RTL, not on a proof.
 - Two clean runs of the same flow matched exactly through global routing and differed slightly after detailed routing (setup +0.249 and +0.187 ns), so a rebuild repeats the result only to that degree.
 
