@@ -29,4 +29,4 @@ The coefficient RAMs' outputs have a capacitance limit of 64 fF, and their captu
 
 Wire length is 2,242,638 um after the ECO, and the utilization is 57%.
 
-.. image:: routed.png
+The picture of this run has been replaced by that of signoff-3 (runs/routed.png).

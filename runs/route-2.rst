@@ -23,4 +23,6 @@ Global routing had no overflow (Metal2 44.7%, Metal3 48.9%, Metal4 4.8%, Metal5 
 
 The floorplan check measured 51.80% utilization at the floorplan and 54.56% after placement, in the outline fixed at RTL freeze. The tree has 62 clock gates, and synthesis gave 44,598 cells (45,294 at route-1). Wire length is 2,228,902 um after detailed routing, and the final utilization is 57%.
 
+The picture below, runs/routed.png, is of the signoff-3 GDS, whose routing differs only in detail from this run's.
+
 .. image:: routed.png

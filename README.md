@@ -4,6 +4,8 @@ Hwamei-SSP is the split-spectrum grain-noise suppressor of a portable ultrasonic
 
 ![routed layout](runs/routed.png)
 
+Routed layout of run signoff-3 (commit 8065510).
+
 ## Status
 
 The block is **signed off**. `make signoff` from a fresh clone of commit 8065510 with an empty build folder rebuilt every stage from synthesis to GDS, gave **SIGNOFF PASS** from the sign-off command (31 checks passed) and passed every one of the project's own checks: scan shift, four-state, floorplan and the idle and partial power targets (run signoff-3 in `runs/`, 97 minutes at 8 threads). The RTL was frozen at commit 16702f1, and one change was made after the freeze, with its reason from run power-1: the unit clock gates of commit aef5a53. The design is flat, so the sign-off command's timing is already the flat timing of the block. Later commits change only the records, the documents and the separate `antenna-strict` target, none of which `make signoff` reads. The open items below are outside what the command and the targets judge.
