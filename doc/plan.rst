@@ -88,14 +88,29 @@ The multiplier, the accumulator and the comparator matrix each have one full cyc
 Floorplan
 ---------
 
-The die is a rectangle at 4:1 with its long edges north and south, sized once from the trial synthesis and fixed at RTL freeze. The core area is the standard-cell area with scan flops plus the 592,555 um2 of the five macros, divided by the starting utilization of 0.52. The floorplan script computes the outline from the synthesized netlist, so the figures are those of the run that made it.
+The die is a rectangle at 4:1 with its long edges north and south, which is the outline that the SoC reserves for the block. Its area was sized from the synthesis at RTL freeze and may not grow (see RTL freeze below). The core area is the standard-cell area with scan flops plus the 592,555 um2 of the five macros, divided by the starting utilization of 0.52.
+
+The core is a whole number of rows (3.78 um) and sites (0.48 um). The margins between core and die carry the pins and keep the same 4:1 ratio as the core, so that core and die are both 4:1:
+
+===================  =================================  ===================================
+Figure               Derivation                         Value
+===================  =================================  ===================================
+core height          202 rows x 3.78 um                 763.56 um
+core width           6,363 sites x 0.48 um, 4 x height  3,054.24 um (aspect 4.000)
+margin, north/south  2 rows                             7.56 um
+margin, east/west    63 sites, 4 x the north margin     30.24 um
+die                  core plus margins                  3,114.72 x 778.68 um (aspect 4.000)
+die area             at most 2,431,935 um2              2,425,390 um2
+===================  =================================  ===================================
+
+With 203 rows the die would need 3,129.6 um of width for 4:1, which exceeds the area fixed at freeze, so 202 rows is the tallest core that fits. The floorplan utilization is then 52.65% by the floorplan check, within the 52% +- 1 that it holds.
 
 Data flows from south to north and the layout is mirrored about the vertical centre line. The front-end pins and the history sit at the south centre. Lanes 0 and 1 fill the west half and lanes 2 and 3 the east half. The two coefficient RAMs lie along the south edge west and east of the centre, flipped (MX) so that their pins face north into their lanes. The two level RAMs lie along the north edge at the west and east ends, unflipped so that their pins face south. The crossing buffer lies in the north row at the centre, also facing south, with the host interface beside it and the host pins on the north edge above that gap. The rank network sits at the centre between the rows, just below the crossing buffer, where all 12 band values meet, and is placed at a lower density because its comparator matrix is the most congested logic of the block. Every macro has a halo, and the channels between macros and the die edge are kept clear of standard cells. Scan ports sit on the west edge.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 16702f1. The outline is fixed with it, as the floorplan script computed it from that RTL's synthesis. The utilization below is the floorplan check's measurement in that outline, at the freeze (run route-1 in runs/) and after the one later change (route-2):
+The RTL was frozen at commit 16702f1. The outline was fixed with it, as the floorplan script computed it from that RTL's synthesis: a die of 3093.12 x 786.24 um (2,431,935 um2), whose aspect of 3.93 missed the 4:1 outline. That area is the bound that the die keeps. The die was later reshaped to the 4:1 outline above within that area (see the floorplan figures of run signoff-4 in runs/). The utilization below is the floorplan check's measurement in the frozen outline, at the freeze (run route-1 in runs/) and after the one later change (route-2):
 
 ===========================  ================================  =====================
 Figure                       route-1 (RTL 16702f1)             route-2 (RTL aef5a53)
@@ -107,7 +122,7 @@ utilization after placement  54.75%                            54.56%
 utilization after routing    57%                               57%
 ===========================  ================================  =====================
 
-One change has been made since the freeze, at commit aef5a53. Run power-1 measured idle standard-cell power at 40.1% of full load and partial load at 67.4%, both over their bounds, because only the lanes, the history and the normalizer datapaths had clock gates. The change adds the unit gates that this plan calls for (see Power below) and changes no port behaviour. The outline stays as fixed above, and the floorplan script now takes it as fixed figures instead of computing it from the netlist.
+One change has been made since the freeze, at commit aef5a53. Run power-1 measured idle standard-cell power at 40.1% of full load and partial load at 67.4%, both over their bounds, because only the lanes, the history and the normalizer datapaths had clock gates. The change adds the unit gates that this plan calls for (see Power below) and changes no port behaviour. The floorplan script takes the outline as fixed figures instead of computing it from the netlist.
 
 Power grid
 ----------

@@ -89,6 +89,13 @@ set core_height [expr {$core_top - $core_bottom}]
 set centre [expr {($core_left + $core_right) / 2.0}]
 
 # outline
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set die_aspect [expr {$die_width / $die_height}]
+verdict [expr {$die_aspect >= 3.98 && $die_aspect <= 4.02}] \
+  [format "die %.2f x %.2f um, aspect %.3f (4:1 within 0.02, long edges north and south)" $die_width $die_height $die_aspect]
+verdict [expr {$die_width * $die_height <= 2431935.0}] \
+  [format "die area %.0f um2 (at most the 2431935 um2 fixed at RTL freeze)" [expr {$die_width * $die_height}]]
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - 4.0) <= 0.05}] [format "core aspect %.3f (4:1, long edges north and south)" $aspect]
 set placed_area 0.0

@@ -18,13 +18,14 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build_dir/final.v
 # parasitics
 # the kit's extraction rules are nominal, so the capacitance of each corner is
 # scaled by their spread, 12% up at the slow corner and 12% down at the fast
-# one. Each adjust_rc scales the extracted values, not the last adjusted ones.
+# one, and taken as extracted at the typical one. Each adjust_rc scales the
+# extracted values, not the last adjusted ones.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build_dir/final_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $build_dir/final_fast.spef
+foreach {corner scale} {slow 1.12 fast 0.88 typ 1.0} {
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $build_dir/final_$corner.spef
+}
 
 # timing on extracted wires
 foreach corner {slow fast} {

@@ -29,9 +29,9 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the core was sized at RTL freeze as the cells with their scan flops and the
-# macros at 52% utilization, in a 4:1 strip whose long edges face north and
-# south. It is fixed since then, so later netlists are measured against it.
+# the die is a 4:1 strip with its long edges north and south, no larger than the
+# area fixed at RTL freeze. The margins keep the same ratio as the core, so
+# core and die are both 4:1.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} {
@@ -40,10 +40,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_width 3073.92
-set core_height 771.12
+set core_width [expr {6363 * $site_width}]
+set core_height [expr {202 * $row_height}]
 
-set margin_x [expr {20 * $site_width}]
+set margin_x [expr {63 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -36,7 +36,10 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
+source $flow_dir/ram_diodes.tcl
+protect_ram_inputs ram_diode
 detailed_placement
+global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 
 # antennas

@@ -38,7 +38,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 detailed_placement
-optimize_mirroring
+source $flow_dir/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # timing

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 45000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +74,14 @@ max = 1.01
 [[goal]]
 figure = "bench_sample_stall_cycles"
 max = 0
+
+# outline fixed at RTL freeze: a 4:1 strip, long edges north and south, no larger than the frozen die
+[[goal]]
+figure = "die_area_um2"
+max = 2431935
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.98
+max = 4.02
