@@ -1,4 +1,5 @@
 NUM_CORES ?= 8
+SIGNOFF_FLAGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 FLOW_VARIANT ?= base
@@ -23,7 +24,7 @@ orfs := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(orfs_work) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 openroad := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan scan pdn place cts global-route route final gds views eco signoff check-floorplan FORCE
+.PHONY: synth floorplan scan pdn place cts global-route route final gds views eco signoff release check-floorplan FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(stage_dir)/floorplan.odb
@@ -59,7 +60,7 @@ $(stamps)/scan.md5: $(stamps)/floorplan.md5 flow/setup.tcl flow/scan.tcl FORCE
 $(stamps)/pdn.md5: $(stamps)/scan.md5 flow/setup.tcl flow/pdn.tcl constraints/ssp_func.sdc FORCE
 	$(content_stamp)
 
-$(stamps)/place.md5: $(stamps)/pdn.md5 flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+$(stamps)/place.md5: $(stamps)/pdn.md5 flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/mirror.tcl \
   flow/layout_image.py constraints/ssp_func.sdc FORCE
 	$(content_stamp)
 
@@ -67,7 +68,7 @@ $(stamps)/cts.md5: $(stamps)/place.md5 flow/setup.tcl flow/corners.tcl flow/cts.
 	$(content_stamp)
 
 $(stamps)/global_route.md5: $(stamps)/cts.md5 flow/setup.tcl flow/corners.tcl flow/global_route.tcl \
-  constraints/ssp_func.sdc FORCE
+  flow/ram_diodes.tcl constraints/ssp_func.sdc FORCE
 	$(content_stamp)
 
 $(stamps)/route.md5: $(stamps)/global_route.md5 flow/setup.tcl flow/route.tcl FORCE
@@ -82,11 +83,11 @@ $(stamps)/final.md5: $(stage_dir)/$(FINAL_FROM).odb flow/setup.tcl flow/corners.
   constraints/ssp_func.sdc FORCE
 	$(content_stamp)
 
-$(stamps)/views.md5: $(stamps)/final.md5 flow/setup.tcl flow/views.tcl constraints/ssp_func.sdc \
+$(stamps)/views.md5: $(stamps)/final.md5 flow/setup.tcl flow/views.tcl flow/view_slews.tcl constraints/ssp_func.sdc \
   constraints/ssp_shift.sdc FORCE
 	$(content_stamp)
 
-$(stamps)/eco.md5: $(stamps)/route.md5 flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl \
+$(stamps)/eco.md5: $(stamps)/route.md5 flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/ram_diodes.tcl \
   constraints/ssp_func.sdc FORCE
 	$(content_stamp)
 
@@ -144,11 +145,19 @@ $(stage_dir)/final.gds: $(stage_dir)/final.odb
 
 # hand-off views
 # each timing model is written in a session of its own, with one corner loaded
-$(stage_dir)/views/ssp.lef: $(stamps)/views.md5 | $(stage_dir)/final.odb
+$(stage_dir)/views/ssp.lef: $(stamps)/views.md5 | $(stage_dir)/final.odb $(stage_dir)/final.gds
 	mkdir -p $(stage_dir)/views
 	VIEW_CORNER=fast $(openroad) flow/views.tcl 2>&1 | tee $(stage_dir)/views_fast.log
 	VIEW_CORNER=slow $(openroad) flow/views.tcl 2>&1 | tee $(stage_dir)/views_slow.log
-	cp $(stage_dir)/final.v constraints/ssp_func.sdc constraints/ssp_shift.sdc $(stage_dir)/views/
+	cp $(stage_dir)/final.v $(stage_dir)/final.gds constraints/ssp_func.sdc constraints/ssp_shift.sdc \
+	  $(stage_dir)/final_slow.spef $(stage_dir)/final_typ.spef $(stage_dir)/final_fast.spef $(stage_dir)/views/
+
+# the committed copies of the LEF and the Liberty views, which the sign-off
+# command holds equal to the ones just built
+.PHONY: views-update
+views-update: $(stage_dir)/views/ssp.lef
+	mkdir -p views
+	cp $(stage_dir)/views/ssp.lef $(stage_dir)/views/ssp_slow.lib $(stage_dir)/views/ssp_fast.lib views/
 
 # timing and electrical ECO on the routed database
 $(stage_dir)/eco.odb: $(stamps)/eco.md5 | $(stage_dir)/routed.odb
@@ -156,16 +165,25 @@ $(stage_dir)/eco.odb: $(stamps)/eco.md5 | $(stage_dir)/routed.odb
 	$(openroad) flow/eco.tcl 2>&1 | tee $(stage_dir)/eco.log
 
 # sign-off on the final files
+# SIGNOFF_FLAGS passes --record or --release to the command; make release is
+# make signoff with the release bars
 # the sign-off command and the project's own checks; every one runs, and any
 # failure fails the target
 signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
 	status=0; \
-	signoff run signoff/ssp.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/ssp.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
+	$(MAKE) --no-print-directory antenna-strict-fault || status=1; \
+	$(MAKE) --no-print-directory view-check || status=1; \
+	$(MAKE) --no-print-directory view-check-fault || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 check-floorplan: $(stage_dir)/placed.odb
 	$(openroad) flow/check_floorplan.tcl

@@ -6,7 +6,7 @@ signoff_out := $(BUILD)/signoff
 .PHONY: ci model-check bench xcheck early
 
 # what every landing runs
-ci: model-check bench xcheck place check-floorplan early
+ci: model-check xcheck antenna-strict-fault place check-floorplan early bench
 
 # reference model and the cases it generates
 model-check:
@@ -16,8 +16,10 @@ model-check:
 	diff -r tests/cases $(BUILD)/cases
 
 # testbench, coverage and mutants on the RTL
-bench:
-	signoff run signoff/ssp.toml --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out $(signoff_out)/bench
+# the outline goals need the die's figures, so the run reads the placed database
+bench: $(stage_dir)/placed.odb
+	signoff run signoff/ssp.toml -D odb=$(stage_dir)/placed.odb --only lock,design,bench,coverage,mutants,placement,goals \
+	  -j $(NUM_CORES) --out $(signoff_out)/bench
 
 # four-state simulation after reset
 xcheck:
@@ -58,13 +60,42 @@ picture: $(stage_dir)/final.gds
 # metal joins does not hide a long run below it. The deck is made from the
 # kit's at run time.
 antenna_decks := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_GDS ?= $(stage_dir)/final.gds
+STRICT_TOP ?= ssp
+STRICT_OUT ?= $(BUILD)/antenna-strict
 
-.PHONY: antenna-strict
+.PHONY: antenna-strict antenna-strict-fault
 
-antenna-strict: $(stage_dir)/final.gds
-	mkdir -p $(BUILD)/antenna-strict
+antenna-strict: $(STRICT_GDS)
+	mkdir -p $(STRICT_OUT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(antenna_decks)'|" $(antenna_decks)/antenna.drc > $(BUILD)/antenna-strict/strict.drc
-	klayout -b -r $(BUILD)/antenna-strict/strict.drc -rd input=$(stage_dir)/final.gds -rd topcell=ssp \
-	  -rd report=$(BUILD)/antenna-strict/antenna.lyrdb > $(BUILD)/antenna-strict/klayout.log 2>&1
-	python3 tests/antenna/strict_markers.py $(BUILD)/antenna-strict/antenna.lyrdb
+	  -e "s|^ *script_dir = .*|script_dir = '$(antenna_decks)'|" $(antenna_decks)/antenna.drc > $(STRICT_OUT)/strict.drc
+	klayout -b -r $(STRICT_OUT)/strict.drc -rd input=$(STRICT_GDS) -rd topcell=$(STRICT_TOP) \
+	  -rd report=$(STRICT_OUT)/antenna.lyrdb > $(STRICT_OUT)/klayout.log 2>&1
+	python3 tests/antenna/strict_markers.py $(STRICT_OUT)/antenna.lyrdb
+
+# the same deck and checker on a gate behind 400 um of unprotected Metal2,
+# which must fail
+antenna-strict-fault:
+	mkdir -p $(BUILD)/antenna-fault
+	klayout -b -r tests/antenna/long_run.py -rd top_name=long_run -rd out_file=$(BUILD)/antenna-fault/long_run.gds
+	if $(MAKE) --no-print-directory antenna-strict STRICT_GDS=$(BUILD)/antenna-fault/long_run.gds STRICT_TOP=long_run \
+	  STRICT_OUT=$(BUILD)/antenna-fault > $(BUILD)/antenna-fault/check.log 2>&1; then \
+	  cat $(BUILD)/antenna-fault/check.log; echo "FAIL strict antenna check passed a gate behind 400 um of Metal2"; exit 1; \
+	else \
+	  grep -E "^(marker|FAIL)" $(BUILD)/antenna-fault/check.log; \
+	  grep -q "^FAIL strict antenna deck: 1 gate shapes over the ratio" $(BUILD)/antenna-fault/check.log; \
+	fi
+
+# the kit's extra DRC rules on the final GDS, outside make signoff
+# the sign-off configuration leaves them out, as the command does at a release
+# of this size, so a copy with them switched on runs the command's drc alone.
+# It takes about three hours.
+.PHONY: drc-extra
+
+drc-extra: $(STRICT_GDS)
+	mkdir -p $(BUILD)/drc-extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ssp.toml > $(BUILD)/drc-extra/ssp.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/ssp.toml
+	signoff run $(BUILD)/drc-extra/ssp.toml -D gds=$(STRICT_GDS) --only drc -j $(NUM_CORES) --out $(BUILD)/drc-extra/signoff
+include views.mk

@@ -3,11 +3,15 @@ design = "design.json"
 
 [vars]
 load = "workload"
+# CI judges the goals on the placed database, and the extra DRC rules run on
+# the GDS of any build folder
+odb = "build/ssp/base/final.odb"
+gds = "build/ssp/base/final.gds"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/ssp/base/1_2_yosys.v"
-odb = "build/ssp/base/final.odb"
-gds = "build/ssp/base/final.gds"
+odb = "$odb"
+gds = "$gds"
 
 [[mode]]
 name = "func"

@@ -13,10 +13,36 @@ PARTIAL_LIMIT = 0.65
 
 
 def database_of(config):
-    # files.odb of the configuration, relative to the project's root
+    # files.odb of the configuration, relative to the project's root, with its
+    # [vars] entries filled in
     settings = tomllib.loads(config.read_text())
     odb = settings.get("files", {}).get("odb")
-    return ROOT / odb if odb else None
+    if not odb:
+        return None
+    for name, value in settings.get("vars", {}).items():
+        odb = odb.replace(f"${name}", str(value))
+    return ROOT / odb
+
+
+def breakdown(instances):
+    # power of one state by kind of cell, in mW, from the check's instance table
+    kinds = {"flip-flops": 0.0, "clock tree": 0.0, "clock gates": 0.0, "other logic": 0.0, "macros": 0.0}
+    with instances.open() as table:
+        next(table)
+        for line in table:
+            name, cell, *_, total = line.rstrip("\n").split("\t")
+            if cell.startswith("RM_IHPSG13_"):
+                kind = "macros"
+            elif cell == "sg13g2_slgcp_1":
+                kind = "clock gates"
+            elif name.startswith(("clkbuf_", "clkload", "delaybuf_")):
+                kind = "clock tree"
+            elif cell.startswith(("sg13g2_sdfr", "sg13g2_dfr", "sg13g2_dllr")):
+                kind = "flip-flops"
+            else:
+                kind = "other logic"
+            kinds[kind] += 1000.0 * float(total)
+    return kinds
 
 
 def run_state(config, state, folder, jobs):
@@ -114,6 +140,18 @@ def main():
         total_share = f"{100 * power[state] / full:.1f}" if full else "-"
         cell_share = f"{100 * cell / full_cell:.1f}" if full_cell else "-"
         print(f"{state:<10}{power[state]:>10.3f}{macro[state]:>10.3f}{cell:>10.3f}{total_share:>9}{cell_share:>9}")
+
+    # breakdown
+    # flip-flops include the lockup latches, the clock tree is the tree
+    # builder's buffers, and other logic includes repair buffers, ties and fill
+    tables = {state: args.out / state / "power" / "instances.tsv" for state in STATES}
+    if all(table.is_file() for table in tables.values()):
+        kinds = {state: breakdown(table) for state, table in tables.items()}
+        print(f"{'mW':<12}" + "".join(f"{state:>10}" for state in STATES))
+        for kind in kinds["workload"]:
+            print(f"{kind:<12}" + "".join(f"{kinds[state][kind]:>10.3f}" for state in STATES))
+    else:
+        print("breakdown: no instance table for every state, so none is given")
 
     # targets
     passed = 0
