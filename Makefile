@@ -24,7 +24,7 @@ orfs := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(orfs_work) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 openroad := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan scan pdn place cts global-route route final gds views eco signoff release check-floorplan FORCE
+.PHONY: synth floorplan scan pdn place cts global-route route final gds views eco hold signoff release check-floorplan FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(stage_dir)/floorplan.odb
@@ -38,6 +38,7 @@ final: $(stage_dir)/final.odb
 gds: $(stage_dir)/final.gds
 views: $(stage_dir)/views/ssp.lef
 eco: $(stage_dir)/eco.odb
+hold: $(stage_dir)/hold.odb
 
 # content stamps
 # a stamp is rewritten only when the hash of its inputs changes, and each stage
@@ -74,9 +75,9 @@ $(stamps)/global_route.md5: $(stamps)/cts.md5 flow/setup.tcl flow/corners.tcl fl
 $(stamps)/route.md5: $(stamps)/global_route.md5 flow/setup.tcl flow/route.tcl FORCE
 	$(content_stamp)
 
-# the final stage hashes the database it reads, after the timing ECO or,
-# with FINAL_FROM=routed, straight from routing
-FINAL_FROM ?= eco
+# the final stage hashes the database it reads, after the hold stage or,
+# with FINAL_FROM=eco or routed, from an earlier one
+FINAL_FROM ?= hold
 export FINAL_FROM
 
 $(stamps)/final.md5: $(stage_dir)/$(FINAL_FROM).odb flow/setup.tcl flow/corners.tcl flow/final.tcl \
@@ -85,6 +86,10 @@ $(stamps)/final.md5: $(stage_dir)/$(FINAL_FROM).odb flow/setup.tcl flow/corners.
 
 $(stamps)/views.md5: $(stamps)/final.md5 flow/setup.tcl flow/views.tcl flow/view_slews.tcl constraints/ssp_func.sdc \
   constraints/ssp_shift.sdc FORCE
+	$(content_stamp)
+
+$(stamps)/hold.md5: $(stamps)/eco.md5 flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/hold.tcl flow/ram_diodes.tcl \
+  constraints/ssp_func.sdc FORCE
 	$(content_stamp)
 
 $(stamps)/eco.md5: $(stamps)/route.md5 flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/ram_diodes.tcl \
@@ -164,6 +169,11 @@ $(stage_dir)/eco.odb: $(stamps)/eco.md5 | $(stage_dir)/routed.odb
 	EXTRACT_STAGE=routed $(openroad) flow/extract.tcl 2>&1 | tee $(stage_dir)/extract_routed.log
 	$(openroad) flow/eco.tcl 2>&1 | tee $(stage_dir)/eco.log
 
+# hold on the ECO's routes, from a new extraction
+$(stage_dir)/hold.odb: $(stamps)/hold.md5 | $(stage_dir)/eco.odb
+	EXTRACT_STAGE=eco $(openroad) flow/extract.tcl 2>&1 | tee $(stage_dir)/extract_eco.log
+	$(openroad) flow/hold.tcl 2>&1 | tee $(stage_dir)/hold.log
+
 # sign-off on the final files
 # SIGNOFF_FLAGS passes --record or --release to the command; make release is
 # make signoff with the release bars
@@ -180,6 +190,8 @@ signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
 	$(MAKE) --no-print-directory antenna-strict-fault || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory view-check-fault || status=1; \
+	$(MAKE) --no-print-directory -j 4 formal || status=1; \
+	$(MAKE) --no-print-directory formal-fault || status=1; \
 	exit $$status
 
 release:

@@ -99,3 +99,4 @@ drc-extra: $(STRICT_GDS)
 	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/ssp.toml
 	signoff run $(BUILD)/drc-extra/ssp.toml -D gds=$(STRICT_GDS) --only drc -j $(NUM_CORES) --out $(BUILD)/drc-extra/signoff
 include views.mk
+include formal.mk

@@ -198,35 +198,85 @@ Surviving mutants
 
 The mutation check of the sign-off draws mutants of the RTL and counts one as caught when a run fails or hangs. On the RTL of commit 16702f1 its default draw first left ten survivors. Four of them changed host words for a legal input and were then caught by new stimulus in the rules and lengths runs (a full-scale page held for 140 periods, divisors just above a whole quotient, a band that sets and clears saturation in consecutive periods, idle cycles inside configuration packets).
 
-The unit clock gates of commit aef5a53 changed the RTL, so the draw changed with it. On that RTL the runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic (runs signoff-2 and signoff-3 in runs/). The check sets mutants 7, 18, 94 and 103 aside by its own rule and draws others in their place. The six survivors change no port for any legal input, for the reasons below. These reasons rest on reading the RTL, not on a proof.
+The unit clock gates of commit aef5a53 changed the RTL, so the draw changed with it. On that RTL the runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic (runs signoff-2 and signoff-3 in runs/). The check sets mutants 7, 18, 94 and 103 aside by its own rule and draws others in their place. Six mutants survive. None of them changes a port for a legal input, so no stimulus can catch them. Each is proved equivalent to the RTL with SBY instead, and the mutation check still counts them as survivors. ``make formal`` runs the proofs into ``$(BUILD)/formal`` and fails when a proof fails, is undecided or cannot run.
 
-======  ==================================================  ========================================================
-Mutant  Change                                              Why no port changes
-======  ==================================================  ========================================================
-32      g_level[1], envelope of lane 2: bit 14 of abs(Q)    Bit 14 is set only for abs(Q) = 16384, but d_k lies
-        held at 0                                           within plus or minus 4095, so abs(A_Q) is at most
-                                                            16 x 2048 x 4095 and abs(Q) at most 16380.
-91      g_normalizer[3]: shift_divide loaded in every       shift_scale changes only on an input token, tokens of a
-        clocked cycle except the load cycle                 lane are 16 cycles apart, and the clock window stays
-                                                            open up to the product stage, so the product stage
-                                                            reads the same shift.
-92      g_lane[1]: the result registers loaded in every     The result registers still hold the final sum in the
-        enabled accumulator cycle, not only after the last  cycle in which result_valid is high, and the running
-        tap                                                 level reads them only in that cycle.
-97      u_rank: start_last and start_index loaded in every  The load comes one or more clocked cycles early from the
-        clocked cycle except when lane 0 delivers           entry in queue[0], which a new slot never overwrites
-                                                            while it waits, and every entry of one period carries
-                                                            the same index and last flag.
-99      g_lane[3]: result_valid has no reset                It is written in every cycle of a period, and outside one
-                                                            it only captures lane 3's magnitudes in the level unit,
-                                                            which result_enable (reset) then masks and the next slot
-                                                            overwrites.
-112     u_sequencer: read strobe of coefficient RAM 1       The extra reads fall in slots of disabled bands, whose
-        stuck at 1                                          capture gates stay shut, or outside periods, when no
-                                                            lane captures. A coefficient write still writes, and
-                                                            the RAM model passes the written word through to its
-                                                            output, which no lane captures then.
-======  ==================================================  ========================================================
+Proofs
+~~~~~~
+
+Each proof builds its model from the RTL at run time. ``tests/formal/instrument.py`` copies ``rtl/`` into the build folder and pastes the proof's snippet into the module that holds the mutation. For mutant 112 it writes a mutant copy of the sequencer instead, made by the text changes in ``tests/formal/m112.mutant``. The RTL itself is never changed. Clock gates become clock enables (``formalff -declockgate``), and asynchronous resets are modelled as synchronous ones (``async2sync``). This is exact here because the core reset comes from its synchronizer and so lasts whole clock cycles. scan_en and scan_mode are held low in every proof.
+
+The proofs of mutants 32, 91, 92, 97 and 99 keep the mutated register or net beside the original, updated by the mutant's rule, and assert that the two agree in every cycle in which a reader samples it. The mutant differs from the RTL nowhere else, so its ports then follow the RTL's in every cycle. For mutant 99 the proof goes on to the running level and compares a level unit fed with the mutant's result_valid against one fed with the RTL's, at all outputs and RAM pins. The proof of mutant 112 compares the RTL sequencer with the mutant sequencer directly. Every proof starts in reset from an arbitrary state, and a cover task shows that the checked cycle is reached under the rules.
+
+======  ==================================================  ==========================================  ================
+Mutant  Change                                              Proof                                       Engine
+======  ==================================================  ==========================================  ================
+32      g_level[1], envelope of lane 2: bit 14 of abs(Q)    lane 2 and the envelope: bit 14 of abs(Q)   smtbmc z3,
+        held at 0                                           is 0 in every capture cycle                 k-induction 28
+91      g_normalizer[3]: shift_divide loaded in every       normalizer: the mutant's shift_divide       abc pdr
+        clocked cycle except the load cycle                 equals the RTL's when the product stage
+                                                            reads it
+92      g_lane[1]: the result registers loaded in every     lanes 0 and 1: equal result registers       abc pdr
+        enabled accumulator cycle, not only after the last  when result_valid and result_enable are
+        tap                                                 high, an unchanged control clock enable,
+                                                            and result_valid of lanes 0 and 1 equal
+97      u_rank: start_last and start_index loaded in every  rank: equal start_last and start_index      abc pdr
+        clocked cycle except when lane 0 delivers           when the compare stage reads them
+99      g_lane[3]: result_valid has no reset                lanes 2 and 3 with the second running       abc pdr
+                                                            level: equal result_valid outside reset,
+                                                            equal level outputs and RAM pins
+112     u_sequencer: read strobe of coefficient RAM 1       RTL and mutant sequencer with lanes 2 and   abc pdr
+        stuck at 1                                          3: equal ports but the idle RAM pins,
+                                                            equal RAM 1 output in every capture cycle
+======  ==================================================  ==========================================  ================
+
+The RAMs are cut from the proofs, and their outputs are free. In the proof of mutant 99 both level RAMs return the same word, which holds because the proof asserts that their pins agree. In the proof of mutant 112 each design has an output register for RAM 1. Both designs write the same words to the same addresses, which the proof asserts, so a read of the address that the RTL reads in the same cycle returns one free word to both, and any other read or write-through returns another.
+
+Rules
+~~~~~
+
+The proofs assume the rules below, named as in the proof tops in ``tests/formal/``. Three further tasks of ``tests/formal/rules.sby`` prove most of the rules on the whole block, with the outputs of the front end and the RAMs left free, so that they hold for any input stream. The token spacing of the earlier reading is not needed, since mutant 91 is also equivalent when tokens come closer.
+
+==============================  ======  ======================================================================  =============
+Rule                            Proofs  Statement                                                               Basis
+==============================  ======  ======================================================================  =============
+start_in_reset                  all     the first cycle is in reset                                             input rule
+reset_quiet                     91, 97  the running level and the lanes send no token or slot while in reset    rules.m91,
+                                                                                                                rules.m97
+ahead_before_token              91      ahead is high exactly in the cycle before a token of an enabled band    rules.m91
+difference_range                32      d_k lies within plus or minus 4095 whenever lane 2 loads its operands   rules.m32
+enables_between_periods         32      the band enables of lane 2 hold while the lane runs a period            reading
+delivery                        97      the four lanes deliver a slot together, 23 cycles after it (4 in the    rules.m97
+                                        running level, 19 in the normalizers), and a reset drops every slot
+                                        in flight
+period_slots                    97      a period sends groups 0, 1 and 2 exactly 16 cycles apart with one       rules.m97
+                                        index and last flag, and a reset may cut it short
+writes_between_periods          112     coefficient writes come only when no period is in flight, and never     reading
+                                        with a period close
+configuration_between_periods   112     the page and band enables change only when no period is in flight       reading
+==============================  ======  ======================================================================  =============
+
+Three rules rest on reading. The front end takes configuration packets only outside an A-scan and after the previous A-scan has drained. A new configuration takes effect with the first sample of the next A-scan, which can be the cycle in which that A-scan's first period closes. A lemma for these rules on the whole block, with the front end in the model, stayed undecided after 15 minutes of abc pdr and is not part of ``make formal``. One step of the argument for mutant 92 is also read rather than proved. The level takes the sign of lane 1 in every slot, but the sign of a disabled band travels with its enable flag through the normalizer, and the rank does not load it.
+
+Results
+~~~~~~~
+
+One ``make -j3 formal`` run took 8 min 49 s, and every task passed. The times below are from that run.
+
+=======================  ======  =============  ===========
+Task                     Result  Time (s)       Cover
+=======================  ======  =============  ===========
+m32 prove                PASS    69             PASS
+m91 prove                PASS    2              PASS
+m92 prove                PASS    23             PASS
+m97 prove                PASS    21             PASS
+m99 prove                PASS    117            PASS
+m112 prove               PASS    155            PASS
+rules m32                PASS    11             PASS
+rules m91                PASS    2              PASS
+rules m97                PASS    434            PASS
+=======================  ======  =============  ===========
+
+``make formal-fault`` runs the proof of mutant 91 without the rule ahead_before_token. The normalizer can then reach its product stage after a load with its clock window shut, and the proof fails with a counterexample at step 18 (``formal m91:fault: FAIL``), as it must.
 
 Scan shift
 ----------

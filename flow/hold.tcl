@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/corners.tcl
+
+# hold on the final routes
+# the ECO's repairs run on the routed parasitics, which stay on a net after a
+# buffer has split it. A net that lost its long branch to a new buffer then
+# reads slow there and fast once extracted, and its hold can go negative. This
+# stage times the ECO's routes from a new extraction and mends what is left.
+open_corners [stage_db eco]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/ssp_func.sdc
+set_corner_rc
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+
+# the shift paths count as well
+unset_case_analysis [get_ports scan_en]
+report_slack $build_dir/reports/hold_before.rpt "after the ECO, parasitics extracted, scan_en free"
+set hold_margin 0.03
+set endpoints [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $hold_margin]]
+puts "hold endpoints below $hold_margin ns: $endpoints"
+if {$endpoints == 0} {
+  set_case_analysis 0 [get_ports scan_en]
+  write_db [stage_db hold]
+  exit
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the pin
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend hold_pins [get_full_name [$path_end pin]]
+}
+foreach pin $hold_pins {
+  puts "delay cell ahead of $pin"
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin]
+}
+set_case_analysis 0 [get_ports scan_en]
+source $flow_dir/ram_diodes.tcl
+protect_ram_inputs hold_ram_diode
+
+# legalization of the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a changed cell are rebuilt
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "nets to reroute: [dict size $changed_nets]"
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/hold_congestion.rpt
+
+set drc_report $build_dir/reports/hold_drc.rpt
+set route_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_options
+}
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_antennas -report_file $build_dir/reports/hold_antennas.rpt
+
+write_db [stage_db hold]
