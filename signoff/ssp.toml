@@ -30,6 +30,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+[[rebuilt]]
+committed = "views/ssp.lef"
+built = "build/ssp/base/views/ssp.lef"
+
+[[rebuilt]]
+committed = "views/ssp_slow.lib"
+built = "build/ssp/base/views/ssp_slow.lib"
+
+[[rebuilt]]
+committed = "views/ssp_fast.lib"
+built = "build/ssp/base/views/ssp_fast.lib"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_core_in*", "scan_core_out*", "scan_fab_in", "scan_fab_out"]
