@@ -176,22 +176,26 @@ $(stage_dir)/hold.odb: $(stamps)/hold.md5 | $(stage_dir)/eco.odb
 
 # sign-off on the final files
 # SIGNOFF_FLAGS passes --record or --release to the command; make release is
-# make signoff with the release bars
-# the sign-off command and the project's own checks; every one runs, and any
-# failure fails the target
+# make signoff with the release bars. The strict antenna deck and the proofs
+# run beside the command. Every check runs, and any failure fails the target.
 signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
+	mkdir -p $(build_root)/logs
 	status=0; \
+	$(MAKE) --no-print-directory antenna-strict > $(build_root)/logs/antenna-strict.log 2>&1 & strict=$$!; \
+	$(MAKE) --no-print-directory -j 4 formal > $(build_root)/logs/formal.log 2>&1 & proofs=$$!; \
 	signoff run signoff/ssp.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
-	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	$(MAKE) --no-print-directory antenna-strict-fault || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory view-check-fault || status=1; \
-	$(MAKE) --no-print-directory -j 4 formal || status=1; \
 	$(MAKE) --no-print-directory formal-fault || status=1; \
+	wait $$strict || status=1; \
+	tail -n 5 $(build_root)/logs/antenna-strict.log; \
+	wait $$proofs || status=1; \
+	tail -n 20 $(build_root)/logs/formal.log; \
 	exit $$status
 
 release:

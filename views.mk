@@ -62,10 +62,13 @@ view-check-fault: $(VIEW_CHECK_DIR)/block_ports_fast.txt $(VIEW_CHECK_DIR)/clock
 	@echo "VIEW CHECK FAULTS REFUSED"
 
 # integration figures into the stage's reports, and the pin map of the manual
+CLOCK_TABLE ?= doc/clock_figures.rst
+
 clock-figures:
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner BUILD_DIR=$(stage_dir) openroad -no_init -exit flow/clock_figures.tcl || exit 1; \
 	done
+	python3 flow/clock_table.py $(stage_dir)/reports $(CLOCK_TABLE)
 
 PIN_MAP ?= doc/pin_map.rst
 

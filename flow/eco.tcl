@@ -50,7 +50,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # a buffer put in at a RAM pin leaves the pin on a new net without a diode
 source $flow_dir/ram_diodes.tcl
-protect_ram_inputs eco_ram_diode
+protect_ram_inputs eco_ram_diode 80.0
 
 # legalization
 # cells that the repair left alone are locked, so that only new and resized

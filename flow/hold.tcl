@@ -50,7 +50,7 @@ foreach pin $hold_pins {
 }
 set_case_analysis 0 [get_ports scan_en]
 source $flow_dir/ram_diodes.tcl
-protect_ram_inputs hold_ram_diode
+protect_ram_inputs hold_ram_diode 80.0
 
 # legalization of the new cells alone
 set locked {}
