@@ -38,6 +38,8 @@ foreach clock {clk_core clk_fab} {
   report_checks -path_group $clock -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 \
     >> $build_dir/reports/final_timing.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.rpt
+# the worst pin of each limit, since -violators printed nothing where a RAM
+# output was over its capacitance limit
+report_check_types -max_slew -max_capacitance -max_fanout > $build_dir/reports/final_electrical.rpt
 report_clock_skew -setup
 report_design_area

@@ -1,11 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
 
-# hold on the final routes
+# hold and electrical limits on the final routes
 # the ECO's repairs run on the routed parasitics, which stay on a net after a
-# buffer has split it. A net that lost its long branch to a new buffer then
-# reads slow there and fast once extracted, and its hold can go negative. This
-# stage times the ECO's routes from a new extraction and mends what is left.
+# buffer has split it, and a new net has none. A net that lost its long branch
+# to a new buffer then reads slow there and fast once extracted, so its hold
+# can go negative, and a buffer placed far from a RAM output can load the pin
+# beyond its limit. This stage times the ECO's routes from a new extraction and
+# mends what is left.
 open_corners [stage_db eco]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -23,8 +25,39 @@ report_slack $build_dir/reports/hold_before.rpt "after the ECO, parasitics extra
 set hold_margin 0.03
 set endpoints [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $hold_margin]]
-puts "hold endpoints below $hold_margin ns: $endpoints"
-if {$endpoints == 0} {
+
+# RAM outputs near their capacitance limit
+# repair_design sizes its buffers from estimated wires and leaves a net alone
+# that only the extraction shows over the limit, so each such RAM output gets a
+# buffer at the pin here. The kit's Liberty limits every RAM output to 64 fF.
+set ram_output_limit 0.064
+set loaded_outputs {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_insts]] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_net -scene slow -digits 5 [string map {[ \\[ ] \\]} [get_full_name $net]]
+    set net_report [sta::redirect_string_end]
+    # a range is printed only where the rise and fall values differ
+    if {![regexp {Total capacitance: ([0-9.]+)(-[0-9.]+)?} $net_report -> low high]} {
+      error "no capacitance for [get_full_name $net]: $net_report"
+    }
+    set load [expr {$high eq "" ? $low : [string range $high 1 end]}]
+    if {$load > 0.85 * $ram_output_limit} {
+      lappend loaded_outputs [list $pin $net $load]
+    }
+  }
+}
+
+# the worst pin of each limit
+# sta's violation counts read 0 while a RAM output was over its limit, so the
+# report of the worst pins is printed instead
+report_check_types -max_capacitance -max_slew
+puts "hold endpoints below $hold_margin ns: $endpoints, RAM outputs above 85% of their limit: [llength $loaded_outputs]"
+if {$endpoints == 0 && [llength $loaded_outputs] == 0} {
   set_case_analysis 0 [get_ports scan_en]
   write_db [stage_db hold]
   exit
@@ -37,6 +70,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# insert_buffer crashes on a net without the names given
+set count 0
+foreach entry $loaded_outputs {
+  lassign $entry pin net load
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  puts [format "buffer at %s, %.1f fF" [get_full_name $pin] [expr {$load * 1000}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ram_output_buffer_$count \
+    -net_name ram_output_net_$count \
+    -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  incr count
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the pin
