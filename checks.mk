@@ -55,10 +55,11 @@ picture: $(stage_dir)/final.gds
 	klayout -b -r flow/gds_image.py -rd gds=$(stage_dir)/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd png=$(stage_dir)/final.png -rd width=1600 -rd height=420
 
-# stricter antenna deck, outside make signoff
+# stricter antenna deck
 # only a diode on the net protects a gate here, so a driver that only a higher
 # metal joins does not hide a long run below it. The deck is made from the
-# kit's at run time.
+# kit's at run time. klayout takes a relative report path from the GDS's
+# folder, so both paths are given absolute.
 antenna_decks := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 STRICT_GDS ?= $(stage_dir)/final.gds
 STRICT_TOP ?= ssp
@@ -70,8 +71,8 @@ antenna-strict: $(STRICT_GDS)
 	mkdir -p $(STRICT_OUT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(antenna_decks)'|" $(antenna_decks)/antenna.drc > $(STRICT_OUT)/strict.drc
-	klayout -b -r $(STRICT_OUT)/strict.drc -rd input=$(STRICT_GDS) -rd topcell=$(STRICT_TOP) \
-	  -rd report=$(STRICT_OUT)/antenna.lyrdb > $(STRICT_OUT)/klayout.log 2>&1
+	klayout -b -r $(STRICT_OUT)/strict.drc -rd input=$(abspath $(STRICT_GDS)) -rd topcell=$(STRICT_TOP) \
+	  -rd report=$(abspath $(STRICT_OUT))/antenna.lyrdb > $(STRICT_OUT)/klayout.log 2>&1
 	python3 tests/antenna/strict_markers.py $(STRICT_OUT)/antenna.lyrdb
 
 # the same deck and checker on a gate behind 400 um of unprotected Metal2,

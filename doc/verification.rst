@@ -312,6 +312,21 @@ Four-state check
 
 ``make xcheck`` simulates the RTL in Icarus Verilog with every data input unknown, fe_tvalid and host_tready low and both resets applied, then released. For 200 cycles of clk_core after the release, fe_tready, host_tvalid and the scan outputs must be known and host_tvalid low, and host_tlast must be known whenever host_tvalid is high. With the reset of the front end's drain flag removed (``tests/faults/xcheck_drain_unreset.patch``) the check fails.
 
+Strict antenna deck
+-------------------
+
+``make antenna-strict`` runs the kit's antenna deck on the final GDS, changed at run time so that only a diffusion joined to the gate at or below the layer in question protects it. The kit's own deck also accepts a driver that only a higher metal joins, which hides a long run below it. ``tests/antenna/strict_markers.py`` reads the report and fails on any gate shape over the ratio, on a report that lists no rule categories and on a missing or unreadable report. ``make antenna-strict-fault`` builds a GDS with one gate behind 400 um of Metal2 and no diode (``tests/antenna/long_run.py``) and passes only when the same deck and checker fail it.
+
+Hand-off views
+--------------
+
+``make view-check`` reads the committed views as an integrator would. The LEF is loaded in OpenROAD at a small top, and its size, pins, edges and pin shapes are compared with the layout. The Liberty views are timed in OpenSTA at the same top with the block's port budgets, and the slack at every port is compared with the block's own port slack on the final database and extraction, at the slow and fast corners, within 0.025 ns. Reset inputs are printed and not judged (the integration manual gives the reason). A missing figure fails the check. ``make view-check-fault`` gives it a slow model in place of the fast one and a LEF with one pin moved 10 um, and passes only when both are refused.
+
+Repeatable builds
+-----------------
+
+``tests/repeat/compare_builds.py`` compares two stage folders: each stage database written out as DEF (and the global routes as guides), the final netlist, the SPEF of three corners, the views, and the GDS record by record with the dates left out. Any file that differs or is missing fails it. Between route-2 and signoff-3, two builds of one flow before the mirroring pass of the flow replaced ``optimize_mirroring``, it reports the placement as the first stage that differs (runs/repeat-1.rst).
+
 Not covered
 -----------
 
