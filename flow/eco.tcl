@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
 # limits are tightened by a margin.
 remove_fillers
 global_route -start_incremental
+source $flow_dir/ram_diodes.tcl
+protect_ram_inputs eco_ram_diode 80.0
 repair_design -cap_margin 40 -slew_margin 20 -verbose
 repair_timing -setup -setup_margin 0.0 -verbose
 unset_case_analysis [get_ports scan_en]
@@ -49,8 +51,7 @@ foreach pin $hold_pins {
 set_case_analysis 0 [get_ports scan_en]
 
 # a buffer put in at a RAM pin leaves the pin on a new net without a diode
-source $flow_dir/ram_diodes.tcl
-protect_ram_inputs eco_ram_diode 80.0
+protect_ram_inputs eco_ram_diode_split 80.0
 
 # legalization
 # cells that the repair left alone are locked, so that only new and resized

@@ -25,6 +25,12 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/report
 # clock wires take their routes, so both are repaired before the antennas
 estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_unrepaired.rpt "after global routing, before repair"
+
+# the RAM diodes go in ahead of the repairs, which then count them as loads.
+# Added after repair_design they had left a net at a fanout of 9 and a RAM
+# input at 0.80 ns of slew.
+source $flow_dir/ram_diodes.tcl
+protect_ram_inputs ram_diode
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -36,8 +42,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-source $flow_dir/ram_diodes.tcl
-protect_ram_inputs ram_diode
+protect_ram_inputs ram_diode_split
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
