@@ -65,6 +65,8 @@ Level RAM s also serves lanes 2s and 2s+1. Each group writes its own half of the
 
 The SRAMs' BIST pins are tied inactive and A_DLY and B_DLY are tied high.
 
+The gates behind a RAM input lie inside the macro, where the router's antenna check does not follow them, so every RAM input pin has an antenna diode on its net within 50 um of the pin. The diodes are added before the repairs at global routing, which then count them as loads, and again for any pin that a later buffer moves to a net of its own.
+
 Timing budgets
 --------------
 

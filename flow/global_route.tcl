@@ -16,6 +16,16 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# RAM diodes
+# they go in ahead of global routing and the repairs, which then count them as
+# loads. Added after repair_design they had left a net at a fanout of 9 and a
+# RAM input at 0.80 ns of slew, and added between an incremental route and
+# repair_design they stopped it (EST-0104).
+source $flow_dir/ram_diodes.tcl
+protect_ram_inputs ram_diode
+detailed_placement
+global_connect
+
 # global routing
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
@@ -25,12 +35,6 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/report
 # clock wires take their routes, so both are repaired before the antennas
 estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_unrepaired.rpt "after global routing, before repair"
-
-# the RAM diodes go in ahead of the repairs, which then count them as loads.
-# Added after repair_design they had left a net at a fanout of 9 and a RAM
-# input at 0.80 ns of slew.
-source $flow_dir/ram_diodes.tcl
-protect_ram_inputs ram_diode
 repair_design
 global_route -start_incremental
 detailed_placement
