@@ -52,12 +52,54 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 }
 
+# RAM inputs near their slew limit
+# the diodes that the ECO adds after its repairs load some RAM input nets
+# beyond what the repairs sized them for. Each such pin gets a buffer of its
+# own beside it. The kit's Liberty limits every RAM input to 0.6 ns.
+set ram_input_limit 0.6
+set slow_inputs {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_insts]] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_nets -quiet -of_objects $pin] eq ""} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0.0
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [sta::time_sta_ui [$vertex slew $edge max]])}]
+    }
+    if {$slew > 0.85 * $ram_input_limit} {
+      lappend slow_inputs [list $pin $slew]
+    }
+  }
+}
+
+# drivers over the fanout limit of 8
+# a diode added after the repairs can take a net to 9 loads, so the loads
+# furthest along the net's length move to a buffer of their own
+set crowded_nets {}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] <= 9} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 8} {
+    lappend crowded_nets $net
+  }
+}
+
 # the worst pin of each limit
 # sta's violation counts read 0 while a RAM output was over its limit, so the
 # report of the worst pins is printed instead
-report_check_types -max_capacitance -max_slew
-puts "hold endpoints below $hold_margin ns: $endpoints, RAM outputs above 85% of their limit: [llength $loaded_outputs]"
-if {$endpoints == 0 && [llength $loaded_outputs] == 0} {
+report_check_types -max_capacitance -max_slew -max_fanout
+puts "hold endpoints below $hold_margin ns: $endpoints, RAM outputs above 85% of their limit: [llength $loaded_outputs],\
+  RAM inputs above 85% of their slew limit: [llength $slow_inputs], nets above 8 loads: [llength $crowded_nets]"
+if {$endpoints == 0 && [llength $loaded_outputs] == 0 && [llength $slow_inputs] == 0 && [llength $crowded_nets] == 0} {
   set_case_analysis 0 [get_ports scan_en]
   write_db [stage_db hold]
   exit
@@ -79,6 +121,37 @@ foreach entry $loaded_outputs {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ram_output_buffer_$count \
     -net_name ram_output_net_$count \
     -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  incr count
+}
+foreach entry $slow_inputs {
+  lassign $entry pin slew
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  puts [format "buffer ahead of %s, %.3f ns" [get_full_name $pin] $slew]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name ram_input_buffer_$count \
+    -net_name ram_input_net_$count \
+    -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  incr count
+}
+foreach net $crowded_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [expr {[$box xMin] + [$box xMax]}] $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set pins {}
+  foreach entry $moved {
+    set iterm [lindex $entry 1]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"]
+  }
+  set first [[lindex $moved 0 1] getBBox]
+  puts "buffer for [llength $moved] of [llength $loads] loads of [$net getName]"
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name fanout_split_buffer_$count \
+    -net_name fanout_split_net_$count \
+    -location [list [microns [$first xMin]] [microns [$first yMin]]]
   incr count
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
