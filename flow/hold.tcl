@@ -75,23 +75,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # drivers over the fanout limit of 8
-# a diode added after the repairs can take a net to 9 loads, so the loads
-# furthest along the net's length move to a buffer of their own
-set crowded_nets {}
-foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] <= 9} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+proc crowded_nets {} {
+  set found {}
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getNets]] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] <= 9} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > 8} {
+      lappend found $net
     }
   }
-  if {[llength $loads] > 8} {
-    lappend crowded_nets $net
-  }
+  return $found
 }
+
+set crowded_nets [crowded_nets]
 
 # the worst pin of each limit
 # sta's violation counts read 0 while a RAM output was over its limit, so the
@@ -132,28 +133,6 @@ foreach entry $slow_inputs {
     -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   incr count
 }
-foreach net $crowded_nets {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      lappend loads [list [expr {[$box xMin] + [$box xMax]}] $iterm]
-    }
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-  set pins {}
-  foreach entry $moved {
-    set iterm [lindex $entry 1]
-    lappend pins [get_pins "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"]
-  }
-  set first [[lindex $moved 0 1] getBBox]
-  puts "buffer for [llength $moved] of [llength $loads] loads of [$net getName]"
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name fanout_split_buffer_$count \
-    -net_name fanout_split_net_$count \
-    -location [list [microns [$first xMin]] [microns [$first yMin]]]
-  incr count
-}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the pin
@@ -168,6 +147,35 @@ foreach pin $hold_pins {
 set_case_analysis 0 [get_ports scan_en]
 source $flow_dir/ram_diodes.tcl
 protect_ram_inputs hold_ram_diode 80.0
+
+# diodes added after the repairs took some nets over 8 loads. Those added
+# last are taken off again until each net is back at 8, and their nets are
+# routed again.
+set trimmed_nets {}
+foreach net [crowded_nets] {
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" &&
+        ([string match *split* [$inst getName]] || [string match hold_ram_diode* [$inst getName]])} {
+      lappend diodes $inst
+    }
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  foreach inst [lsort -decreasing -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $diodes] {
+    if {$loads <= 8} {
+      break
+    }
+    puts "diode [$inst getName] taken off [$net getName] at $loads loads"
+    odb::dbInst_destroy $inst
+    incr loads -1
+    dict set trimmed_nets [$net getName] $net
+  }
+}
+puts "nets above 8 loads left: [llength [crowded_nets]]"
 
 # legalization of the new cells alone
 set locked {}
@@ -198,6 +206,9 @@ foreach inst [$block getInsts] {
       dict set changed_nets [$net getName] $net
     }
   }
+}
+dict for {name net} $trimmed_nets {
+  dict set changed_nets $name $net
 }
 puts "nets to reroute: [dict size $changed_nets]"
 dict for {name net} $changed_nets {
