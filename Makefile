@@ -176,8 +176,10 @@ $(stage_dir)/hold.odb: $(stamps)/hold.md5 | $(stage_dir)/eco.odb
 
 # sign-off on the final files
 # SIGNOFF_FLAGS passes --record or --release to the command; make release is
-# make signoff with the release bars. The strict antenna deck and the proofs
-# run beside the command. Every check runs, and any failure fails the target.
+# make signoff with the release bars. A release compares the figures with the
+# record and cannot write it, so a changed record is written by a run of its
+# own first. The strict antenna deck and the proofs run beside the command.
+# Every check runs, and any failure fails the target.
 signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
 	mkdir -p $(build_root)/logs
 	status=0; \

@@ -25,9 +25,12 @@ for item in "$@"; do
     continue
   fi
 
-  # the proof runs in its folder, so the .sby file names its sources relatively
+  # the proof runs in its folder, so the .sby file names its sources relatively.
+  # abc pdr took 23 s, 129 s and over 900 s on the proof of mutant 92 in three
+  # runs on a loaded machine, so each proof has 30 minutes before it counts as
+  # undecided
   start=$(date +%s)
-  (cd "$folder" && timeout 900 sby -f "$proof.sby" $task > sby.log 2>&1)
+  (cd "$folder" && timeout 1800 sby -f "$proof.sby" $task > sby.log 2>&1)
   result=$(cut -d' ' -f1 "$folder/$work/status" 2>/dev/null)
   [ -n "$result" ] || result=ERROR
   echo "formal $item: $result in $(( $(date +%s) - start )) s ($folder/sby.log)"
