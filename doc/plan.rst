@@ -102,7 +102,7 @@ core width           6,363 sites x 0.48 um, 4 x height  3,054.24 um (aspect 4.00
 margin, north/south  2 rows                             7.56 um
 margin, east/west    63 sites, 4 x the north margin     30.24 um
 die                  core plus margins                  3,114.72 x 778.68 um (aspect 4.000)
-die area             at most 2,431,935 um2              2,425,390 um2
+die area             at most 2,431,935 um2              2,425,370 um2
 ===================  =================================  ===================================
 
 With 203 rows the die would need 3,129.6 um of width for 4:1, which exceeds the area fixed at freeze, so 202 rows is the tallest core that fits. The floorplan utilization is then 52.65% by the floorplan check, within the 52% +- 1 that it holds.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Timing in ns at the slow corner for setup and the worst corner for hold, both modes. DRC counts the router's markers up to detailed routing and the kit's decks at sign-off. Cells are placed instances up to signoff-1 and synthesized cells from route-2 on.
+Timing in ns at the slow corner for setup and the worst corner for hold, both modes, from the sign-off command where it ran and from the flow's final report otherwise (the dev builds). DRC counts the router's markers up to detailed routing and the kit's decks at sign-off. Cells are placed instances up to signoff-1 and synthesized cells from route-2 on.
 
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================
 Run                  Stage reached        WNS core/fab    TNS    Hold    Overflow  DRC    Cells  Area (mm2)
@@ -15,4 +15,7 @@ signoff-1            full sign-off        +0.450/+1.763   0      +0.052  0      
 route-2              clean make signoff   +0.249/+1.648   0      +0.039  0         0      44598  2.370 core
 signoff-2            full sign-off        +0.249/+1.648   0      +0.039  0         0      44598  0.753 cells
 signoff-3            clean make signoff   +0.187/+1.626   0      +0.041  0         0      44598  0.753 cells
+dev A, 45ac76d       ECO, GDS (4:1)       +0.806/+2.293   0      -0.076  0         0      44598  2.332 core
+dev A, 3ddd63c       hold stage, GDS      +0.822/+2.214   0      +0.049  0         0      44598  2.332 core
+signoff-4            clean make release   +0.711/+2.214   0      +0.049  0         0      44598  0.763 cells
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================
