@@ -260,20 +260,20 @@ Three rules rest on reading. The front end takes configuration packets only outs
 Results
 ~~~~~~~
 
-One ``make -j3 formal`` run took 8 min 49 s, and every task passed. The times below are from that run.
+``make signoff`` runs ``make -j 4 formal`` beside the sign-off command. In run signoff-4 every task passed, with the times below. abc pdr's time varies from run to run on the loaded machine: the proof of mutant 92 took 23 s in a run of its own, 129 s and 231 s in two others, and was stopped as undecided at 900 s in the first attempt of signoff-4, so each proof now has 30 minutes.
 
 =======================  ======  =============  ===========
 Task                     Result  Time (s)       Cover
 =======================  ======  =============  ===========
-m32 prove                PASS    69             PASS
+m32 prove                PASS    64             PASS
 m91 prove                PASS    2              PASS
-m92 prove                PASS    23             PASS
-m97 prove                PASS    21             PASS
-m99 prove                PASS    117            PASS
-m112 prove               PASS    155            PASS
-rules m32                PASS    11             PASS
+m92 prove                PASS    231            PASS
+m97 prove                PASS    25             PASS
+m99 prove                PASS    87             PASS
+m112 prove               PASS    135            PASS
+rules m32                PASS    15             PASS
 rules m91                PASS    2              PASS
-rules m97                PASS    434            PASS
+rules m97                PASS    515            PASS
 =======================  ======  =============  ===========
 
 ``make formal-fault`` runs the proof of mutant 91 without the rule ahead_before_token. The normalizer can then reach its product stage after a load with its clock window shut, and the proof fails with a counterexample at step 18 (``formal m91:fault: FAIL``), as it must.

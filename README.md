@@ -1,59 +1,92 @@
 # Hwamei-SSP
 
-Hwamei-SSP is the split-spectrum grain-noise suppressor of a portable ultrasonic flaw detector SoC. It takes 12-bit A-scans from the acquisition front-end on a 16-bit AXI4-Stream (clk_core, 125 MHz), splits each A-scan into 12 overlapping Gaussian bands with four MAC lanes, normalizes each band's envelope by its running level, keeps one order statistic of the enabled bands per output period, and sends the result to the host DMA on a 32-bit AXI4-Stream (clk_fab, 100 MHz) through an asynchronous crossing buffer. It is one flat block, `ssp`, on IHP SG13G2, with five SRAM macros.
+Hwamei-SSP is the split-spectrum grain-noise suppressor of a portable ultrasonic flaw detector SoC. It takes 12-bit A-scans from the acquisition front-end on a 16-bit AXI4-Stream (clk_core, 125 MHz), splits each A-scan into 12 overlapping Gaussian bands with four MAC lanes, normalizes each band's envelope by its running level, keeps one order statistic of the enabled bands per output period, and sends the result to the host DMA on a 32-bit AXI4-Stream (clk_fab, 100 MHz) through an asynchronous crossing buffer. It is one flat block, `ssp`, on IHP SG13G2, with five SRAM macros, in a 4:1 outline of 3114.72 x 778.68 um.
 
 ![routed layout](runs/routed.png)
 
-Routed layout of run signoff-3 (commit 8065510).
+Routed layout of run signoff-4 (commit 92f6b33), the release 1.0 layout.
 
 ## Status
 
-The block is **signed off**. `make signoff` from a fresh clone of commit 8065510 with an empty build folder rebuilt every stage from synthesis to GDS, gave **SIGNOFF PASS** from the sign-off command (31 checks passed) and passed every one of the project's own checks: scan shift, four-state, floorplan and the idle and partial power targets (run signoff-3 in `runs/`, 97 minutes at 8 threads). The RTL was frozen at commit 16702f1, and one change was made after the freeze, with its reason from run power-1: the unit clock gates of commit aef5a53. The design is flat, so the sign-off command's timing is already the flat timing of the block. Later commits change only the records, the documents and the separate `antenna-strict` target, none of which `make signoff` reads. The open items below are outside what the command and the targets judge.
+The block is **released as 1.0** at commit 92f6b33. A fresh clone of commit 9dd76a1 with an empty build folder rebuilt every stage from synthesis to GDS and the views with `make release`. A release compares its figures with the record and cannot write it, so the record was written by `signoff run signoff/ssp.toml --record` on that build (SIGNOFF PASS, 31 checks) and committed in 92f6b33. In the same clone at 92f6b33, where the content stamps found every stage unchanged, `make release` then gave **SIGNOFF PASS (32 checks passed)** from `signoff run signoff/ssp.toml --release` and passed every one of the project's own checks (run signoff-4 in `runs/`). Dev build A of the same flow, built beside it, has equal stage files, views and GDS (runs/repeat-1.rst). The kit's extra DRC rules, which a release of this size leaves out of the command's run, are run on that GDS by `make drc-extra`, outside the target. That run had not ended when this README was written (runs/drc-extra-2.rst). `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 240 ps | no negative slack | +0.187 ns func, +3.553 ns shift | signoff-3, 8065510 |
-| Hold, every corner and mode (50 ps) | no negative slack | +0.041 ns (fast corner, both modes) | signoff-3, 8065510 |
-| clk_fab setup, slow corner, 300 ps | no negative slack | +1.626 ns (flow's report) | signoff-3, 8065510 |
-| Port budgets (fe_* 3.6 ns, host_* 4.0 ns, mean arrival) | met | met, port register skew 0.148 ns | signoff-3, 8065510 |
-| Modes | func and shift | both pass, slow, typical and fast corners | signoff-3, 8065510 |
-| Output rate | one word every 4B = 48 cycles (ratio at most 1.01) | 48 cycles, ratio 1.00 | signoff-3 bench, 8065510 |
-| Samples held off within an A-scan | 0 | 0 | signoff-3 bench, 8065510 |
-| Rank latency | at most 6 cycles | 5 by construction, RTL assertion in every run | signoff-3 bench, 8065510 |
-| Static IR drop | 3% per rail | 0.15% (VSS), 0.10% (VDD) | signoff-3, 8065510 |
-| Outline | 4:1, long edges north and south, 52% | core 3073.92 x 771.12 um, die 3093.12 x 786.24 um, 51.8% | signoff-3, 8065510 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | signoff-3, 8065510 |
-| DRC, LVS | clean | 0 markers (main decks, extra rules left out as at a release), LVS clean | signoff-3, 8065510 |
-| Idle standard-cell power | at most 15% of full load | 8.8% (3.72 mW) | signoff-3 (make power), 8065510 |
-| Partial load (half the bands) | at most 65% of full load | 61.2% (bands 0 to 5; even bands 59.3%) | signoff-3 (make power), 8065510 |
-| Full-load power (typical corner) | reported | 51.86 mW | signoff-3, 8065510 |
-| Standard cells | about 32,000 | 44,598 synthesized (B = 12) | signoff-3, 8065510 |
+| clk_core setup, slow corner, 5% OCV, 240 ps | no negative slack | +0.711 ns func, +1.191 ns shift | signoff-4, 92f6b33 |
+| Hold, every corner and mode (50 ps) | no negative slack | +0.049 ns (fast corner, both modes) | signoff-4, 92f6b33 |
+| clk_fab setup, slow corner, 300 ps | no negative slack | +2.214 ns (flow's report) | signoff-4, 92f6b33 |
+| Port budgets (fe_* 3.6 ns, host_* 4.0 ns, mean arrival) | met | met, port register skew 0.150 ns | signoff-4, 92f6b33 |
+| Modes | func and shift | both pass, slow, typical and fast corners | signoff-4, 92f6b33 |
+| Output rate | one word every 4B = 48 cycles (ratio at most 1.01) | 48 cycles, ratio 1.00 | signoff-4 bench, 92f6b33 |
+| Samples held off within an A-scan | 0 | 0 | signoff-4 bench, 92f6b33 |
+| Rank latency | at most 6 cycles | 5 by construction, RTL assertion in every run | signoff-4 bench, 92f6b33 |
+| Static IR drop | 3% per rail | 0.17% (VSS), 0.11% (VDD) | signoff-4, 92f6b33 |
+| Outline | 4:1, long edges north and south, at most 2,431,935 um2, 52% | die 3114.72 x 778.68 um (aspect 4.000, 2,425,370 um2), core 3054.24 x 763.56 um, 52.65% | signoff-4, 92f6b33 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | signoff-4, 92f6b33 |
+| DRC, LVS | clean | 0 markers (main decks), LVS clean; extra rules: see runs/drc-extra-2.rst | signoff-4 and drc-extra-2, 92f6b33 |
+| Antennas | no violation | command 0; strict deck 0 gate shapes over the ratio | signoff-4, 92f6b33 |
+| Idle standard-cell power | at most 15% of full load | 10.4% (4.46 mW) | signoff-4 (make power), 92f6b33 |
+| Partial load (half the bands) | at most 65% of full load | 62.3% (bands 0 to 5; even bands 61.0%) | signoff-4 (make power), 92f6b33 |
+| Full-load power (typical corner) | reported | 52.75 mW | signoff-4, 92f6b33 |
+| Standard cells | about 45,000 (planned at B = 12) | 44,598 synthesized | signoff-4, 92f6b33 |
 
-The specification planned about 32,000 cells at B = 16. The trial synthesis gave 50,287 cells at B = 16 and 45,299 at B = 12, so B was set to 12, the nearer of the two (runs/trial-synthesis.rst). The locked limits plan 64,000 cells, which misstates the specification; this stands in `signoff/pending` as lock_cells. Power figures come from the gate-level runs of each state, without cell delays, so glitch power is left out (runs/power-2.rst for the breakdown).
+The specification first planned about 32,000 cells at B = 16. The trial synthesis gave 50,287 cells at B = 16 and 45,299 at B = 12, so B was set to 12 (runs/trial-synthesis.rst), and the planned size was corrected to 45,000. Power figures come from the gate-level runs of each state, without cell delays, so glitch power is left out.
 
-### Open items
+### Power
 
-- The stricter antenna deck (`make antenna-strict`) finds one net over the ratio, 224 against 200, at gates inside the crossing buffer's RAM in line with A_ADDR[2], whose repair buffer sits 265 um away (runs/antenna-1.rst). The kit's deck, the router and the sign-off command pass it. A diode beside the pin was not added.
-- The kit's extra DRC rules are left out (`decks.extra_rules = false`), as the command does for a release of over 10,000 cells, and the command did not check density. A separate run of the command with the extra rules (`signoff run --only drc` on a copy of the configuration with `extra_rules = true`) on the route-2 GDS passed with 0 markers from 862 rules in 2 hours 45 minutes (runs/drc-extra-1.rst). It was not repeated on the signoff-3 GDS, whose detailed routing differs slightly.
-- The five surviving mutants of the control logic are explained as invisible at the ports in doc/verification.rst; that rests on reading the RTL, not on a proof.
-- Two clean runs of the same flow matched exactly through global routing and differed slightly after detailed routing (setup +0.249 and +0.187 ns), so a rebuild repeats the result only to that degree.
+Each state is simulated on the final netlist and its activity read by the sign-off command's power check at the typical corner, with the extracted parasitics (`make power`, run signoff-4):
+
+| State | Total (mW) | Macros | Standard cells | Flip-flops | Clock tree | Clock gates | Other logic | Share of full load |
+|---|---|---|---|---|---|---|---|---|
+| full load, 12 bands | 52.75 | 9.71 | 43.04 | 16.85 | 16.00 | 0.31 | 9.88 | 100% |
+| idle | 4.46 | 0.00 | 4.46 | 0.56 | 3.20 | 0.12 | 0.59 | 8.5% (cells 10.4%) |
+| bands 0 to 5 | 32.86 | 2.82 | 30.04 | 11.31 | 12.16 | 0.25 | 6.32 | 62.3% |
+| even bands | 32.19 | 2.62 | 29.57 | 11.11 | 12.08 | 0.26 | 6.12 | 61.0% |
+
+Flip-flops include the lockup latches, the clock tree is the tree builder's buffers, and other logic includes the repair buffers, ties and antenna diodes. In idle the clock still runs through the tree above the unit clock gates and to the registers that the plan keeps on the free clocks (reset synchronizers, the crossing buffer's pointers and flags, the host valid flag and the rank network's configuration registers).
+
+## Release 1.0
+
+Release 1.0 is commit 92f6b33 with the figures of run signoff-4 (runs/signoff-4.rst). Later commits add only records and documents. Closed in it:
+
+- the 4:1 outline within the area fixed at RTL freeze, held by the floorplan check and the command's goals;
+- an antenna diode at every RAM input, so that the stricter antenna deck finds nothing (runs/antenna-2.rst);
+- a hold stage after the ECO, which times its routes from a new extraction and mends hold, RAM output loads, RAM input slews and fanout;
+- a repeatable rebuild: two builds of one flow agree in every stage file (runs/repeat-1.rst);
+- SBY proofs that the six surviving mutants change no port under named rules (doc/verification.rst);
+- the hand-off views, committed in `views/`, held equal to each build by the command and tried at a small top (runs/views-1.rst), with the integration manual (doc/integration.rst).
+
+What stays open, and why:
+
+- The kit's extra DRC rules on the release GDS: `make drc-extra` was still running at the time of this commit (runs/drc-extra-2.rst).
+- Density is left to the SoC's fill. The command does not check it on a block, and the block draws no fill of its own.
+- Three of the rules under which the mutant proofs hold rest on reading the RTL: a whole-block lemma for them stayed undecided after 15 minutes (doc/verification.rst). The mutation check itself still counts the six as survivors, 29 of 30 and 15 of 20 caught.
+- The Liberty views are nominal: the block's 5% OCV is not in their setup and hold arcs, and the SoC must add it on the input paths (doc/integration.rst).
 
 ## Using it
 
-The project needs these tools on the path: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK under `PDK_ROOT`. `build/` holds every result and is never committed.
+The project needs these tools on the path: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, SBY with Yices, Z3 and ABC, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK under `PDK_ROOT`. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, bench with coverage and mutants, four-state check, flow through placement, floorplan check, early sign-off on the placed database |
+| `make ci` | the test command: model self-test and case check, four-state check, strict antenna checker on a failing input, flow through placement, floorplan check, early sign-off, and bench, coverage, mutants and every goal on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/ssp/base/` |
-| `make bench` | `signoff run signoff/ssp.toml --only lock,design,bench,coverage,mutants,goals` |
-| `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
-| `make final gds views` | clock tree, routing, ECO, final database, netlist, SPEF, GDS and the hand-off views (LEF, Liberty at slow and fast, netlist, SDC) in `build/ssp/base/` |
-| `make signoff` | rebuilds everything to GDS, runs `signoff run signoff/ssp.toml` and the project's own checks (scan shift, four-state, floorplan, power states) |
-| `make antenna-strict` | the kit's antenna deck made stricter at run time (only a diode protects a gate) on the final GDS, outside `make signoff` (about 25 minutes) |
-| `make scan-sim`, `make power` | scan shift through all nine chains of the final netlist; power of the full, idle and partial loads against the targets |
+| `make final gds views` | clock tree, routing, ECO, hold stage, final database, netlist, SPEF, GDS and the hand-off views |
+| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/ssp.toml` and the project's own checks |
+| `make release` | `make signoff` with the command's release bars (`--release`); a changed record is first written by `make signoff SIGNOFF_FLAGS=--record` |
+| `make drc-extra` | the command's drc with the kit's extra rules on the final GDS, outside `make signoff` (about 3 hours) |
+| `make antenna-strict` | the kit's antenna deck made stricter at run time (only a diode protects a gate) on the final GDS |
+| `make scan-sim`, `make xcheck`, `make power` | scan shift through all nine chains, four-state check after reset, power of the full, idle and partial loads |
+| `make formal` | SBY proofs of the surviving mutants (`make formal-fault` must fail one) |
+| `make view-check` | the views at a small top against the block's own port timing (`make view-check-fault` must refuse wrong views) |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone with an empty HOME it took 8 minutes with `NUM_CORES=8` (commit 4e99647) and 16 minutes with `NUM_CORES=4` (commit 33f00c5). `make signoff` took 97 minutes from a clean clone with `NUM_CORES=8` (signoff-3).
+`make signoff` runs, after the command: scan-sim, xcheck, check-floorplan, power, antenna-strict, antenna-strict-fault, view-check, view-check-fault, formal and formal-fault. Any failure fails the target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which a release cannot do.
+
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone with an empty HOME it passed in 11 minutes with `NUM_CORES=4` (commit 9dd76a1, the flow and checks of the release; later commits change only records and documents). The clean rebuild to GDS and views took 59 minutes with `NUM_CORES=8`, the recording run 22 minutes and the release run 20 minutes (signoff-4).
+
+### Hand-off views
+
+`make views` writes every view of the final database into `build/ssp/base/views/`: `final.gds`, the abstract `ssp.lef`, the timing models `ssp_slow.lib` and `ssp_fast.lib`, the netlist `final.v`, the SPEF of the slow, typical and fast extractions and the constraints of both modes. `make views-update` copies the LEF and both Liberty files into `views/`, where they are committed, and the sign-off command compares them with each build. `make -f views.mk pin-map clock-figures` regenerates the pin map and clock tables of the integration manual (`doc/pin_map.rst`, `doc/clock_figures.rst`).
 
 ## Layout of the repository
 
@@ -62,9 +95,10 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clea
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level self-checking testbench |
 | `model/` | bit-exact reference model, which also generates `tests/cases/` |
-| `tests/` | generated cases, the four-state check and deliberate faults for the project's own checks |
+| `tests/` | generated cases, the four-state check, scan and power scripts, mutant proofs, view checks and deliberate faults |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | ORFS synthesis settings and the team's Tcl stages |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | interface specification, implementation plan, verification plan, design review |
+| `flow/` | ORFS synthesis settings and the flow's Tcl stages |
+| `views/` | committed LEF and Liberty views of the release |
+| `signoff/` | sign-off configuration, the locked limits and the (empty) pending list |
+| `doc/` | interface specification, implementation plan, verification plan, integration manual, design review |
 | `runs/` | run table, run records and layout pictures |
