@@ -91,13 +91,16 @@ antenna-strict-fault:
 # the kit's extra DRC rules on the final GDS, outside make signoff
 # the sign-off configuration leaves them out, as the command does at a release
 # of this size, so a copy with them switched on runs the command's drc alone.
-# It takes about three hours.
+# The extra deck ran over the command's 180-minute limit on the release GDS,
+# so the copy triples every time-out.
 .PHONY: drc-extra
 
 drc-extra: $(STRICT_GDS)
 	mkdir -p $(BUILD)/drc-extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ssp.toml > $(BUILD)/drc-extra/ssp.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = "design.json"$$/&\npatience = 3/' \
+	  signoff/ssp.toml > $(BUILD)/drc-extra/ssp.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/ssp.toml
+	grep -q '^patience = 3$$' $(BUILD)/drc-extra/ssp.toml
 	signoff run $(BUILD)/drc-extra/ssp.toml -D gds=$(STRICT_GDS) --only drc -j $(NUM_CORES) --out $(BUILD)/drc-extra/signoff
 include views.mk
 include formal.mk

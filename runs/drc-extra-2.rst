@@ -6,6 +6,14 @@ The kit's extra DRC rules on the release GDS, which the sign-off command leaves 
 Two runs were started with ``NUM_CORES=2``:
 
 - on the GDS of dev build A of the release flow, which equals the GDS of signoff-4 record for record but for the dates in its headers (runs/repeat-1.rst), started at 10:01;
-- on the GDS of dev build A one step earlier (commit c4cf3be's flow, before the hold stage took diodes off and put buffers at 13 RAM inputs), started at 09:33 as a fallback.
+- on the GDS of dev build A one step earlier (commit c4cf3be's flow, before the hold stage took 10 diodes off and put buffers at 13 RAM inputs), started at 09:33.
 
-Both were still running when this record was first committed, in the extra group (the kit's sg13g2_maximal deck), which took most of the 2 hours 45 minutes of drc-extra-1. Their results follow below once they end.
+The earlier one ended after 3 hours 6 minutes::
+
+    ERROR drc          2 of 3 items passed, 11159 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see build_prefinal/drc-extra/signoff/drc/extra.log
+    SIGNOFF FAIL ssp (not signed off): 0 passed; failed: drc
+
+The GDS items passed (every shape of the database is in the GDS, no cell differs), and the main decks (wells, front end and back end) ended within the run, but the kit's extra deck (sg13g2_maximal) was stopped by the command's 180-minute limit for one tool, so the check failed and no extra rule was judged. In drc-extra-1 the same deck had ended within 2 hours 45 minutes on the route-2 GDS. The run on the release GDS started its extra deck at 10:10 and meets the same limit at about 13:10, after this record was written, so it is not expected to give a verdict either.
+
+``make drc-extra`` now gives the copied configuration ``patience = 3``, which triples every time-out of the command, and was not run again in this session. The kit's extra rules on the release GDS therefore stay open, and density was not checked.

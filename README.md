@@ -8,7 +8,7 @@ Routed layout of run signoff-4 (commit 92f6b33), the release 1.0 layout.
 
 ## Status
 
-The block is **released as 1.0** at commit 92f6b33. A fresh clone of commit 9dd76a1 with an empty build folder rebuilt every stage from synthesis to GDS and the views with `make release`. A release compares its figures with the record and cannot write it, so the record was written by `signoff run signoff/ssp.toml --record` on that build (SIGNOFF PASS, 31 checks) and committed in 92f6b33. In the same clone at 92f6b33, where the content stamps found every stage unchanged, `make release` then gave **SIGNOFF PASS (32 checks passed)** from `signoff run signoff/ssp.toml --release` and passed every one of the project's own checks (run signoff-4 in `runs/`). Dev build A of the same flow, built beside it, has equal stage files, views and GDS (runs/repeat-1.rst). The kit's extra DRC rules, which a release of this size leaves out of the command's run, are run on that GDS by `make drc-extra`, outside the target. That run had not ended when this README was written (runs/drc-extra-2.rst). `signoff/pending` is empty.
+The block is **released as 1.0** at commit 92f6b33. A fresh clone of commit 9dd76a1 with an empty build folder rebuilt every stage from synthesis to GDS and the views with `make release`. A release compares its figures with the record and cannot write it, so the record was written by `signoff run signoff/ssp.toml --record` on that build (SIGNOFF PASS, 31 checks) and committed in 92f6b33. In the same clone at 92f6b33, where the content stamps found every stage unchanged, `make release` then gave **SIGNOFF PASS (32 checks passed)** from `signoff run signoff/ssp.toml --release` and passed every one of the project's own checks (run signoff-4 in `runs/`). Dev build A of the same flow, built beside it, has equal stage files, views and GDS (runs/repeat-1.rst). The kit's extra DRC rules, which a release of this size leaves out of the command's run, were started on that GDS by `make drc-extra`, outside the target, but the kit's extra deck ran into the command's 180-minute limit for one tool, so no extra rule was judged (runs/drc-extra-2.rst); `make drc-extra` now triples that limit and was not run again. `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The block is **released as 1.0** at commit 92f6b33. A fresh clone of commit 9dd7
 | Static IR drop | 3% per rail | 0.17% (VSS), 0.11% (VDD) | signoff-4, 92f6b33 |
 | Outline | 4:1, long edges north and south, at most 2,431,935 um2, 52% | die 3114.72 x 778.68 um (aspect 4.000, 2,425,370 um2), core 3054.24 x 763.56 um, 52.65% | signoff-4, 92f6b33 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | signoff-4, 92f6b33 |
-| DRC, LVS | clean | 0 markers (main decks), LVS clean; extra rules: see runs/drc-extra-2.rst | signoff-4 and drc-extra-2, 92f6b33 |
+| DRC, LVS | clean | 0 markers (main decks), LVS clean; extra rules not judged: the deck hit the 180-minute limit (runs/drc-extra-2.rst) | signoff-4 and drc-extra-2, 92f6b33 |
 | Antennas | no violation | command 0; strict deck 0 gate shapes over the ratio | signoff-4, 92f6b33 |
 | Idle standard-cell power | at most 15% of full load | 10.4% (4.46 mW) | signoff-4 (make power), 92f6b33 |
 | Partial load (half the bands) | at most 65% of full load | 62.3% (bands 0 to 5; even bands 61.0%) | signoff-4 (make power), 92f6b33 |
@@ -58,7 +58,7 @@ Release 1.0 is commit 92f6b33 with the figures of run signoff-4 (runs/signoff-4.
 
 What stays open, and why:
 
-- The kit's extra DRC rules on the release GDS: `make drc-extra` was still running at the time of this commit (runs/drc-extra-2.rst).
+- The kit's extra DRC rules on the release GDS: the extra deck ran past the command's 180-minute limit and was stopped, so none of its rules was judged (runs/drc-extra-2.rst). `make drc-extra` now triples the limit (`patience = 3` in its copied configuration) and has to be run again, for about 3 hours or more. In drc-extra-1 the same deck passed with 0 markers on the route-2 GDS.
 - Density is left to the SoC's fill. The command does not check it on a block, and the block draws no fill of its own.
 - Three of the rules under which the mutant proofs hold rest on reading the RTL: a whole-block lemma for them stayed undecided after 15 minutes (doc/verification.rst). The mutation check itself still counts the six as survivors, 29 of 30 and 15 of 20 caught.
 - The Liberty views are nominal: the block's 5% OCV is not in their setup and hold arcs, and the SoC must add it on the input paths (doc/integration.rst).
@@ -74,7 +74,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make final gds views` | clock tree, routing, ECO, hold stage, final database, netlist, SPEF, GDS and the hand-off views |
 | `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/ssp.toml` and the project's own checks |
 | `make release` | `make signoff` with the command's release bars (`--release`); a changed record is first written by `make signoff SIGNOFF_FLAGS=--record` |
-| `make drc-extra` | the command's drc with the kit's extra rules on the final GDS, outside `make signoff` (about 3 hours) |
+| `make drc-extra` | the command's drc with the kit's extra rules on the final GDS, outside `make signoff` (over 3 hours; the copied configuration triples the command's time-outs) |
 | `make antenna-strict` | the kit's antenna deck made stricter at run time (only a diode protects a gate) on the final GDS |
 | `make scan-sim`, `make xcheck`, `make power` | scan shift through all nine chains, four-state check after reset, power of the full, idle and partial loads |
 | `make formal` | SBY proofs of the surviving mutants (`make formal-fault` must fail one) |
