@@ -197,7 +197,7 @@ signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
 	wait $$strict || status=1; \
 	tail -n 5 $(build_root)/logs/antenna-strict.log; \
 	wait $$proofs || status=1; \
-	tail -n 20 $(build_root)/logs/formal.log; \
+	grep "^formal " $(build_root)/logs/formal.log; \
 	exit $$status
 
 release:

@@ -234,7 +234,7 @@ The RAMs are cut from the proofs, and their outputs are free. In the proof of mu
 Rules
 ~~~~~
 
-The proofs assume the rules below, named as in the proof tops in ``tests/formal/``. Three further tasks of ``tests/formal/rules.sby`` prove most of the rules on the whole block, with the outputs of the front end and the RAMs left free, so that they hold for any input stream. The token spacing of the earlier reading is not needed, since mutant 91 is also equivalent when tokens come closer.
+The proofs assume the rules below, named as in the proof tops in ``tests/formal/``. Three further tasks of ``tests/formal/rules.sby`` prove most of the rules on the whole block, with the outputs of the front end and the RAMs left free, so that they hold for any input stream. The lemma of ``tests/formal/lemma.sby`` proves the other three on the whole block with the front end in the model. The token spacing of the earlier reading is not needed, since mutant 91 is also equivalent when tokens come closer.
 
 ==============================  ======  ======================================================================  =============
 Rule                            Proofs  Statement                                                               Basis
@@ -244,18 +244,22 @@ reset_quiet                     91, 97  the running level and the lanes send no 
                                                                                                                 rules.m97
 ahead_before_token              91      ahead is high exactly in the cycle before a token of an enabled band    rules.m91
 difference_range                32      d_k lies within plus or minus 4095 whenever lane 2 loads its operands   rules.m32
-enables_between_periods         32      the band enables of lane 2 hold while the lane runs a period            reading
+enables_between_periods         32      the band enables of lane 2 hold while the lane runs a period            lemma
 delivery                        97      the four lanes deliver a slot together, 23 cycles after it (4 in the    rules.m97
                                         running level, 19 in the normalizers), and a reset drops every slot
                                         in flight
 period_slots                    97      a period sends groups 0, 1 and 2 exactly 16 cycles apart with one       rules.m97
                                         index and last flag, and a reset may cut it short
-writes_between_periods          112     coefficient writes come only when no period is in flight, and never     reading
+writes_between_periods          112     coefficient writes come only when no period is in flight, and never     lemma
                                         with a period close
-configuration_between_periods   112     the page and band enables change only when no period is in flight       reading
+configuration_between_periods   112     the page and band enables change only when no period is in flight       lemma
 ==============================  ======  ======================================================================  =============
 
-Three rules rest on reading. The front end takes configuration packets only outside an A-scan and after the previous A-scan has drained. A new configuration takes effect with the first sample of the next A-scan, which can be the cycle in which that A-scan's first period closes. A lemma for these rules on the whole block, with the front end in the model, stayed undecided after 15 minutes of abc pdr and is not part of ``make formal``. One step of the argument for mutant 92 is also read rather than proved. The level takes the sign of lane 1 in every slot, but the sign of a disabled band travels with its enable flag through the normalizer, and the rank does not load it.
+The front end takes configuration packets only outside an A-scan and after the previous A-scan has drained, and a new configuration takes effect with the first sample of the next A-scan. The lemma proves the three rules that follow from this for any stream at the front-end port and any host_tready, with the RAM outputs free, by k-induction at a depth of 24 cycles on smtbmc yices. abc pdr had not decided the bare rules after 30 minutes (runs/lemma-1.rst). Induction needs 22 invariants, which ghost counters of the age of the latest two launches make simple to state. They tie the drain of the front end to the last period of an A-scan, the sequencer's period, tap and result counters and the lanes' cycle counters to those ages, and the rank queue and normalizer 0 to the ages of their tokens. Each is needed, since the step stays open without any one of them. The cover task reaches a coefficient write after a drained A-scan, a change of the band enables and a period of lane 2 under other than the reset enables. In its cover trace the last period's slots leave lanes 2 and 3 five cycles before the first write of the next configuration.
+
+The lemma steps clk_fab with clk_core (``multiclock off``), as every proof here does. Nothing on clk_fab is in the cone of the three rules, since the drain ends on the rank's last word, which is on clk_core.
+
+One step of the argument for mutant 92 rests on reading. The level takes the sign of lane 1 in every slot, but the sign of a disabled band travels with its enable flag through the normalizer, and the rank does not load it.
 
 Results
 ~~~~~~~
@@ -274,9 +278,10 @@ m112 prove               PASS    135            PASS
 rules m32                PASS    15             PASS
 rules m91                PASS    2              PASS
 rules m97                PASS    515            PASS
+lemma (run lemma-1)      PASS    29             PASS
 =======================  ======  =============  ===========
 
-``make formal-fault`` runs the proof of mutant 91 without the rule ahead_before_token. The normalizer can then reach its product stage after a load with its clock window shut, and the proof fails with a counterexample at step 18 (``formal m91:fault: FAIL``), as it must.
+``make formal-fault`` runs the proof of mutant 91 without the rule ahead_before_token. The normalizer can then reach its product stage after a load with its clock window shut, and the proof fails with a counterexample at step 18 (``formal m91:fault: FAIL``), as it must. It also runs the lemma on a front end that takes configuration words inside an A-scan (``tests/formal/lemma.mutant``), and the lemma fails at step 13 with a coefficient write while a period is in flight (``formal lemma:fault: FAIL``).
 
 Scan shift
 ----------
