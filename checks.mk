@@ -91,8 +91,12 @@ antenna-strict-fault:
 # the kit's extra DRC rules on the final GDS, outside make signoff
 # the sign-off configuration leaves them out, as the command does at a release
 # of this size, so a copy with them switched on runs the command's drc alone.
-# The extra deck ran over the command's 180-minute limit on the release GDS,
-# so the copy triples every time-out.
+# At -j 2 the command ran the extra deck as one job on one thread, which ran
+# past its 180-minute limit on the release GDS. At -j 4 it ran the deck in six
+# groups side by side, so at least 4 jobs are given. The copy also triples
+# every time-out.
+drc_extra_jobs := $(if $(filter 1 2 3,$(NUM_CORES)),4,$(NUM_CORES))
+
 .PHONY: drc-extra
 
 drc-extra: $(STRICT_GDS)
@@ -101,6 +105,6 @@ drc-extra: $(STRICT_GDS)
 	  signoff/ssp.toml > $(BUILD)/drc-extra/ssp.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/ssp.toml
 	grep -q '^patience = 3$$' $(BUILD)/drc-extra/ssp.toml
-	signoff run $(BUILD)/drc-extra/ssp.toml -D gds=$(STRICT_GDS) --only drc -j $(NUM_CORES) --out $(BUILD)/drc-extra/signoff
+	signoff run $(BUILD)/drc-extra/ssp.toml -D gds=$(STRICT_GDS) --only drc -j $(drc_extra_jobs) --out $(BUILD)/drc-extra/signoff
 include views.mk
 include formal.mk

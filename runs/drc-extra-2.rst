@@ -17,3 +17,5 @@ The earlier one ended after 3 hours 6 minutes::
 The GDS items passed (every shape of the database is in the GDS, no cell differs), and the main decks (wells, front end and back end) ended within the run, but the kit's extra deck (sg13g2_maximal) was stopped by the command's 180-minute limit for one tool, so the check failed and no extra rule was judged. In drc-extra-1 the same deck had ended within 2 hours 45 minutes on the route-2 GDS. The run on the release GDS ended the same way after 11,298 s (``ERROR drc 2 of 3 items passed``, klayout had not finished after 180 minutes), so no extra rule was judged on the release GDS either.
 
 ``make drc-extra`` now gives the copied configuration ``patience = 3``, which triples every time-out of the command, and was not run again in this session. The kit's extra rules on the release GDS therefore stay open, and density was not checked.
+
+The cause was the job count, and the rerun at ``-j 4`` passed (runs/drc-extra-3.rst).
