@@ -18,4 +18,5 @@ signoff-3            clean make signoff   +0.187/+1.626   0      +0.041  0      
 dev A, 45ac76d       ECO, GDS (4:1)       +0.806/+2.293   0      -0.076  0         0      44598  2.332 core
 dev A, 3ddd63c       hold stage, GDS      +0.822/+2.214   0      +0.049  0         0      44598  2.332 core
 signoff-4            clean make release   +0.711/+2.214   0      +0.049  0         0      44598  0.763 cells
+release-2            clean make release   +0.711/+2.214   0      +0.049  0         0      44598  0.763 cells
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================

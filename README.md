@@ -8,7 +8,7 @@ Routed layout of run signoff-4 (commit 92f6b33), the release 1.0 layout.
 
 ## Status
 
-The block is **released as 1.0** at commit 92f6b33. A fresh clone of commit 9dd76a1 with an empty build folder rebuilt every stage from synthesis to GDS and the views with `make release`. A release compares its figures with the record and cannot write it, so the record was written by `signoff run signoff/ssp.toml --record` on that build (SIGNOFF PASS, 31 checks) and committed in 92f6b33. In the same clone at 92f6b33, where the content stamps found every stage unchanged, `make release` then gave **SIGNOFF PASS (32 checks passed)** from `signoff run signoff/ssp.toml --release` and passed every one of the project's own checks (run signoff-4 in `runs/`). Dev build A of the same flow, built beside it, has equal stage files, views and GDS (runs/repeat-1.rst). The kit's extra DRC rules, which a release of this size leaves out of the command's run, were started on that GDS by `make drc-extra`, outside the target, but the kit's extra deck ran into the command's 180-minute limit for one tool, so no extra rule was judged (runs/drc-extra-2.rst); `make drc-extra` now triples that limit and was not run again. `signoff/pending` is empty.
+The block is **released as 1.0** at commit 92f6b33. A fresh clone of commit 9dd76a1 with an empty build folder rebuilt every stage from synthesis to GDS and the views with `make release`. A release compares its figures with the record and cannot write it, so the record was written by `signoff run signoff/ssp.toml --record` on that build (SIGNOFF PASS, 31 checks) and committed in 92f6b33. In the same clone at 92f6b33, where the content stamps found every stage unchanged, `make release` then gave **SIGNOFF PASS (32 checks passed)** from `signoff run signoff/ssp.toml --release` and passed every one of the project's own checks (run signoff-4 in `runs/`). A second fresh clone, of commit aebf51a, whose flow equals 92f6b33's, ran `make release` once from an empty build folder to SIGNOFF PASS (32 checks) and every own check in 1 h 50 min, and its build equals signoff-4's in all 18 stage files, views and GDS (run release-2, runs/release-1.0.rst). The kit's extra DRC rules, which a release of this size leaves out of the command's run, passed on that GDS with `make drc-extra`: 862 rules, 0 markers (run drc-extra-3). `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The block is **released as 1.0** at commit 92f6b33. A fresh clone of commit 9dd7
 | Static IR drop | 3% per rail | 0.17% (VSS), 0.11% (VDD) | signoff-4, 92f6b33 |
 | Outline | 4:1, long edges north and south, at most 2,431,935 um2, 52% | die 3114.72 x 778.68 um (aspect 4.000, 2,425,370 um2), core 3054.24 x 763.56 um, 52.65% | signoff-4, 92f6b33 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | signoff-4, 92f6b33 |
-| DRC, LVS | clean | 0 markers (main decks), LVS clean; extra rules not judged: the deck hit the 180-minute limit (runs/drc-extra-2.rst) | signoff-4 and drc-extra-2, 92f6b33 |
+| DRC, LVS | clean | 0 markers (590 rules of the main decks, 272 extra rules), LVS clean | signoff-4 and drc-extra-3, 92f6b33 |
 | Antennas | no violation | command 0; strict deck 0 gate shapes over the ratio | signoff-4, 92f6b33 |
 | Idle standard-cell power | at most 15% of full load | 10.4% (4.46 mW) | signoff-4 (make power), 92f6b33 |
 | Partial load (half the bands) | at most 65% of full load | 62.3% (bands 0 to 5; even bands 61.0%) | signoff-4 (make power), 92f6b33 |
@@ -47,20 +47,20 @@ Flip-flops include the lockup latches, the clock tree is the tree builder's buff
 
 ## Release 1.0
 
-Release 1.0 is commit 92f6b33 with the figures of run signoff-4 (runs/signoff-4.rst). Later commits add only records and documents. Closed in it:
+Release 1.0 is commit 92f6b33 with the figures of run signoff-4 (runs/signoff-4.rst), recorded with run release-2 and the extra DRC rules in runs/release-1.0.rst. Later commits add records and documents, give `make drc-extra` at least 4 jobs and add the lemma to the mutant proofs; none changes the flow, the RTL, the constraints or the sign-off configuration. Closed in it:
 
 - the 4:1 outline within the area fixed at RTL freeze, held by the floorplan check and the command's goals;
 - an antenna diode at every RAM input, so that the stricter antenna deck finds nothing (runs/antenna-2.rst);
 - a hold stage after the ECO, which times its routes from a new extraction and mends hold, RAM output loads, RAM input slews and fanout;
 - a repeatable rebuild: two builds of one flow agree in every stage file (runs/repeat-1.rst);
 - SBY proofs that the six surviving mutants change no port under named rules (doc/verification.rst);
+- the kit's extra DRC rules on the release GDS, 0 markers (runs/drc-extra-3.rst);
 - the hand-off views, committed in `views/`, held equal to each build by the command and tried at a small top (runs/views-1.rst), with the integration manual (doc/integration.rst).
 
 What stays open, and why:
 
-- The kit's extra DRC rules on the release GDS: the extra deck ran past the command's 180-minute limit and was stopped, so none of its rules was judged (runs/drc-extra-2.rst). `make drc-extra` now triples the limit (`patience = 3` in its copied configuration) and has to be run again, for about 3 hours or more. In drc-extra-1 the same deck passed with 0 markers on the route-2 GDS.
 - Density is left to the SoC's fill. The command does not check it on a block, and the block draws no fill of its own.
-- Three of the rules under which the mutant proofs hold rest on reading the RTL: a whole-block lemma for them stayed undecided after 15 minutes (doc/verification.rst). The mutation check itself still counts the six as survivors, 29 of 30 and 15 of 20 caught.
+- The mutation check itself still counts the six proved mutants as survivors, 29 of 30 and 15 of 20 caught. Every rule of their proofs but the reset at the first cycle is proved on the whole block, the last three by a lemma added after the release (runs/lemma-1.rst), and one step of the argument for mutant 92 rests on reading the RTL.
 - The Liberty views are nominal: the block's 5% OCV is not in their setup and hold arcs, and the SoC must add it on the input paths (doc/integration.rst).
 
 ## Using it
@@ -74,15 +74,15 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make final gds views` | clock tree, routing, ECO, hold stage, final database, netlist, SPEF, GDS and the hand-off views |
 | `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/ssp.toml` and the project's own checks |
 | `make release` | `make signoff` with the command's release bars (`--release`); a changed record is first written by `make signoff SIGNOFF_FLAGS=--record` |
-| `make drc-extra` | the command's drc with the kit's extra rules on the final GDS, outside `make signoff` (over 3 hours; the copied configuration triples the command's time-outs) |
+| `make drc-extra` | the command's drc with the kit's extra rules on the final GDS, outside `make signoff` (2 h 45 min at 4 jobs or more; the copied configuration triples the command's time-outs) |
 | `make antenna-strict` | the kit's antenna deck made stricter at run time (only a diode protects a gate) on the final GDS |
 | `make scan-sim`, `make xcheck`, `make power` | scan shift through all nine chains, four-state check after reset, power of the full, idle and partial loads |
-| `make formal` | SBY proofs of the surviving mutants (`make formal-fault` must fail one) |
+| `make formal` | SBY proofs of the surviving mutants and of their rules (`make formal-fault` must fail two) |
 | `make view-check` | the views at a small top against the block's own port timing (`make view-check-fault` must refuse wrong views) |
 
 `make signoff` runs, after the command: scan-sim, xcheck, check-floorplan, power, antenna-strict, antenna-strict-fault, view-check, view-check-fault, formal and formal-fault. Any failure fails the target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which a release cannot do.
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone with an empty HOME it passed in 8 minutes with `NUM_CORES=8` on commit 653deff, and in 11 minutes with `NUM_CORES=4` on commit 9dd76a1. The clean rebuild to GDS and views took 59 minutes with `NUM_CORES=8`, the recording run 22 minutes and the release run 20 minutes (signoff-4).
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone with an empty HOME it passed in 8 minutes with `NUM_CORES=8` on commit 653deff, and in 11 minutes with `NUM_CORES=4` on commit 9dd76a1. The clean rebuild to GDS and views took 59 minutes with `NUM_CORES=8`, the recording run 22 minutes and the release run 20 minutes (signoff-4). One `make release` from a fresh clone took 1 h 50 min with `NUM_CORES=8` (release-2).
 
 ### Hand-off views
 
