@@ -69,5 +69,5 @@ Not run or not checked
 ----------------------
 
 - Density, which is left to the SoC's fill. The command does not check it on a block.
-- CI was not run again on the commits after 653deff.
+- CI was not part of the release runs. It passed from a clean clone with an empty HOME on commit 98a8a85 in 612 s with ``NUM_CORES=8``.
 - The lemma that proves the last three rules of the mutant proofs (runs/lemma-1.rst) came after release-2 started, so release-2 ran 18 formal tasks, not 20.

@@ -82,7 +82,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 
 `make signoff` runs, after the command: scan-sim, xcheck, check-floorplan, power, antenna-strict, antenna-strict-fault, view-check, view-check-fault, formal and formal-fault. Any failure fails the target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which a release cannot do.
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone with an empty HOME it passed in 8 minutes with `NUM_CORES=8` on commit 653deff, and in 11 minutes with `NUM_CORES=4` on commit 9dd76a1. The clean rebuild to GDS and views took 59 minutes with `NUM_CORES=8`, the recording run 22 minutes and the release run 20 minutes (signoff-4). One `make release` from a fresh clone took 1 h 50 min with `NUM_CORES=8` (release-2).
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a clean clone with an empty HOME it passed in 10 minutes with `NUM_CORES=8` on commit 98a8a85, and in 11 minutes with `NUM_CORES=4` on commit 9dd76a1. The clean rebuild to GDS and views took 59 minutes with `NUM_CORES=8`, the recording run 22 minutes and the release run 20 minutes (signoff-4). One `make release` from a fresh clone took 1 h 50 min with `NUM_CORES=8` (release-2).
 
 ### Hand-off views
 
