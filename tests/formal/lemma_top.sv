@@ -75,11 +75,11 @@ module lemma_top (
   end
 
   // ghost state
-  // The ages count cycles from a launch, so a period reaches every stage at a
-  // fixed age. Launches come at least 48 cycles apart, so a stage holds either
-  // the latest period or the one before it.
-  // last_period is set by the launch of an A-scan's last period and cleared by
-  // the rank's last word, which ends the drain of the front end.
+  // the ages count cycles from a launch, so a period reaches every stage at a
+  // fixed age. Launches come at least 48 cycles apart, and a stage holds either
+  // the latest period or the one before it. last_period is set by the launch of
+  // an A-scan's last period and cleared by the rank's last word, which ends the
+  // drain of the front end.
   logic        rst_n;
   logic        launch;
   logic        last_word;
@@ -159,8 +159,8 @@ module lemma_top (
   assign result_age = age >= 7'd23 ? age : earlier_age;
 
   // invariants
-  // The induction depth covers the stages between them, so removing any one
-  // of them leaves the induction step open.
+  // the induction depth covers the stages between these, and the step stays
+  // open without any one of them
   always_comb begin
     if (rst_n) begin
       // drain of the front end
