@@ -37,7 +37,7 @@ early: $(stage_dir)/placed.odb
 SCAN_NETLIST ?= $(stage_dir)/final.v
 SCAN_CHAINS ?= $(stage_dir)/reports/scan_chains.txt
 
-.PHONY: scan-sim power
+.PHONY: scan-sim power power-150
 
 scan-sim:
 	python3 tests/scan/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS) --build $(BUILD)/scan-sim
@@ -47,6 +47,12 @@ FINAL_ODB ?= $(stage_dir)/final.odb
 
 power:
 	python3 tests/power/power_states.py --config signoff/ssp.toml --database $(FINAL_ODB) --out $(BUILD)/power -j 4
+
+# the same states at the 150 MHz grade, from the bench at its period; only the
+# specification's ratios are judged there
+power-150:
+	python3 tests/power/power_states.py --config signoff/ssp_150.toml --database $(FINAL_ODB) --out $(BUILD)/power-150 \
+	  --ratios-only -j 4
 
 # picture of the final layout for the records
 .PHONY: picture

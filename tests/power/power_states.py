@@ -89,6 +89,9 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/power")
     parser.add_argument("--reports-only", action="store_true",
                         help="judge the reports as they are and run nothing")
+    parser.add_argument("--ratios-only", action="store_true",
+                        help="judge only the specification's idle and partial-load ratios, as at the "
+                             "150 MHz grade; the release 1.1 targets are figures of the 125 MHz grade")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -187,9 +190,13 @@ def main():
     # release 1.1 targets
     # the command's clock power is its figure for the clock network: tree
     # buffers, clock gates and the nets they drive
-    for label, table, state, limit in (("full-load power", power, "workload", FULL_LIMIT_MW),
-                                        ("idle power", power, "idle", IDLE_LIMIT_MW),
-                                        ("full-load clock power", clock, "workload", CLOCK_LIMIT_MW)):
+    targets = (("full-load power", power, "workload", FULL_LIMIT_MW),
+               ("idle power", power, "idle", IDLE_LIMIT_MW),
+               ("full-load clock power", clock, "workload", CLOCK_LIMIT_MW))
+    if args.ratios_only:
+        print("release 1.1 targets not judged (--ratios-only): they hold at 125 MHz")
+        targets = ()
+    for label, table, state, limit in targets:
         if state not in table:
             problems.append(f"no {label} figure")
             continue
@@ -200,8 +207,9 @@ def main():
     for problem in problems:
         print(f"FAIL {problem}")
     failed += len(problems)
-    if passed + failed < 5:
-        failed += 5 - passed - failed
+    expected = 2 + len(targets)
+    if passed + failed < expected:
+        failed += expected - passed - failed
 
     print(f"power: {passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)

@@ -1,0 +1,89 @@
+# The 150 MHz grade, functional mode
+# The constraints of ssp_func.sdc with clk_core at 6.666 ns (150.0 MHz). The
+# budgets of the ports on clk_core stay at 45% of its period (3.0 ns), and the
+# bound on resets and crossings stays the functional clk_core period. Every
+# other line is the same as at 125 MHz.
+
+# clocks
+create_clock -name clk_core -period 6.666 [get_ports clk_core]
+set_clock_uncertainty -setup 0.24 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+create_clock -name clk_fab -period 10.0 [get_ports clk_fab]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_fab]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_fab]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# functional mode
+# scan muxes, clock gate test enables and reset bypasses are held in function
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# port electrical
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# mean clock arrival for the port budgets
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk_core]
+set fab_reference [at_mean_arrival clk_fab]
+
+# front-end stream on clk_core
+set fe_inputs [get_ports {fe_tdata[*] fe_tuser fe_tlast fe_tvalid}]
+set_input_delay {*}$core_reference -max 3.0 $fe_inputs
+set_input_delay {*}$core_reference -min 0.0 $fe_inputs
+set_output_delay {*}$core_reference -max 3.0 [get_ports fe_tready]
+set_output_delay {*}$core_reference -min 0.0 [get_ports fe_tready]
+
+# host stream on clk_fab
+set_input_delay {*}$fab_reference -max 4.0 [get_ports host_tready]
+set_input_delay {*}$fab_reference -min 0.0 [get_ports host_tready]
+set host_outputs [get_ports {host_tdata[*] host_tlast host_tvalid}]
+set_output_delay {*}$fab_reference -max 4.0 $host_outputs
+set_output_delay {*}$fab_reference -min 0.0 $host_outputs
+
+# scan ports at 45% of their clock
+set_input_delay {*}$core_reference -max 3.0 [get_ports {scan_core_in[*]}]
+set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_core_in[*]}]
+set_output_delay {*}$core_reference -max 3.0 [get_ports {scan_core_out[*]}]
+set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_core_out[*]}]
+set_input_delay {*}$fab_reference -max 4.5 [get_ports scan_fab_in]
+set_input_delay {*}$fab_reference -min 0.0 [get_ports scan_fab_in]
+set_output_delay {*}$fab_reference -max 4.5 [get_ports scan_fab_out]
+set_output_delay {*}$fab_reference -min 0.0 [get_ports scan_fab_out]
+
+# scan controls reach both domains
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_reference -max 3.0 $scan_controls
+set_input_delay {*}$core_reference -min 0.0 $scan_controls
+set_input_delay {*}$fab_reference -max 4.5 -add_delay $scan_controls
+set_input_delay {*}$fab_reference -min 0.0 -add_delay $scan_controls
+
+# asynchronous reset inputs
+# both resets are asserted asynchronously and reach the synchronizers of both
+# domains. They are bounded like the crossings below, so that the assertion
+# reaches both domains within one functional clk_core period.
+set_input_delay {*}$core_reference 0.0 [get_ports rst_core_n]
+set_input_delay {*}$fab_reference 0.0 [get_ports rst_fab_n]
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
+# release is retimed by the synchronizers, so removal is not checked at the port
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+
+# clock crossings
+# the clocks are asynchronous and only Gray pointers and reset synchronizers cross.
+# The bound is the functional clk_core period (6.666 ns), the shorter of the two, so
+# that a synchronizer never samples two steps of a pointer at once.
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# hold between asynchronous clocks has no meaning, and the bound above stays in force
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
