@@ -185,6 +185,52 @@ Equal stages do not give equal delays, because the branches differ in load and s
 
 The trunk of clk_core runs 3 mm along the strip in branches of at most 763 um, from the centre to the quarter points, and it carries every edge in idle too. A first build gave its nets, from the pin to the sixteenth points, twice the width and spacing of each layer. The router's incremental pass in the hold stage then could not reconnect six of them (DRT-0206, run clock-2), and the extraction showed the trunk's delay to be that of its buffers, so the trunk keeps the default width. Its branches are short enough for the default rule because the H-tree buffers them at every split.
 
+150 MHz grade
+-------------
+
+A second speed grade of the same block runs clk_core at 6.666 ns (150.0 MHz), eight times the 18.75 MS/s ADC clock of the next instrument's front end. One layout, one GDS, one LEF and one pair of Liberty views serve both grades: the 125 MHz grade signs off against the specification's limits (``signoff/ssp.toml``), and the 150 MHz grade against the project's own limits (``signoff/ssp_150.toml``, ``signoff/ssp_150.limits.toml``), which are the specification's with two changes: clk_core in mode func at 6.666 ns with the same uncertainty (240 ps setup, 50 ps hold), and the fe_* budgets in mode func at 3.0 ns, 45% of the period as at 125 MHz. Everything else is the specification's: clk_fab at 10.0 ns, scan shift at 50 ns on both clocks, host_* at 4.0 ns, 45% on other ports, drivers, loads, 5% OCV, IR drop, outline, throughput and stall goals.
+
+The grade's functional constraints are ``constraints/ssp_150_func.sdc``: those of ``constraints/ssp_func.sdc`` with clk_core at 6.666 ns, every budget on a clk_core port at 3.0 ns (45%), and the bound on the reset inputs and the clock crossings at 6.666 ns, the functional clk_core period. The shift mode's constraints are shared. The power states run the locked testbench with ``+period_ns=6.666``; their ratios are held to the specification's 15% and 65%, and the release 1.1 power targets stay those of the 125 MHz grade.
+
+Every check that depends on the period is tighter at 150 MHz: a setup path inside the block loses 1.334 ns, and a path from or to an fe_* port 0.734 ns, since the budget outside falls by 0.6 ns with the period, while hold, the shift mode, clk_fab and the electrical limits do not change. The flow therefore closes at the 150 MHz constraints from placement on, and the 125 MHz grade is timed on the same layout. Synthesis is kept as released (the netlist of release 1.1, 44,598 cells), so that function, proofs, coverage and mutants stand as they are, unless the layout cannot close without it.
+
+Release 1.1's layout at 150 MHz (run grade-1 in runs/) misses setup in mode func at the slow corner by 0.531 ns on 169 of 9,954 endpoints (TNS -30.65 ns); every other check passes. The failing classes, their causes and the fixes:
+
+================  ========  ===================================================  ========================================  ==============
+Class             Failing,  Cause                                                Fix                                       Margin
+                  worst                                                                                                    expected
+================  ========  ===================================================  ========================================  ==============
+gated to other    142,      Data: buf_1 fanout and placement buffers on the      Sizing: the flow repairs setup at the     +0.5 ns or more
+gate              -0.531    normalizers' load flag and quotient bit (1.8 ns on   150 MHz constraints, after the tree on    on the worst
+                            the worst path, at up to 0.69 ns of slew), size-1    placement's estimate and in the ECO on    path
+                            gates of the 25-bit subtraction. Clock: +0.15 ns     the extracted wires. At 125 MHz these
+                            of skew on average (launch late, capture early).     paths had 0.75 ns to spare and were
+                                                                                 never sized.
+                                                                                 Tree: the balance rounds each branch to   up to 0.05 ns
+                                                                                 the nearest stage, within half a stage    of mean skew
+                                                                                 (0.055 ns) rather than one (0.11).
+gated, same gate  26,       buf_1 fanout and placement buffers on the previous   Sizing, as above.                         +0.4 ns
+                  -0.322    quotient bit (0.86 ns), a nand3_1 on 38 fF (0.49)
+                            in the 39-bit accumulator's add.
+RAM to gated      1,        The level RAM's read, 6.81 ns at the slow corner,    RAM clock pins on the trunk's sixteenth-  +0.2 ns; the
+                  -0.001    straight into a flop; it lives on 0.58 ns of         point buffers, one stage ahead of the     RAM inputs,
+                            useful skew (RAM clock at the tap drivers).          tap drivers.                              with 3.37 ns,
+                                                                                                                           lose as much
+port to gated     0,        fe_tvalid's input buffer is a buf_1 driving 0.126    Input port buffers of sg13g2_buf_4.       +0.4 ns
+                  +0.017    pF at 0.80 ns of slew (0.645 ns); its first load     Timing-driven placement at 150 MHz
+                            stands 620 um from the pin, and three buf_1 of the   weights the path's nets, pulling the
+                            fanout repair bring the result back to the skid      skid control toward the pin, and the
+                            registers beside the pin.                            repair sizes the fanout buffers.
+================  ========  ===================================================  ========================================  ==============
+
+By unit, the four normalizers carry 124 failing endpoints, the two level units 34 and the lanes 11. The rank network's worst path has +0.264 ns and the front end's +0.017 ns, and neither fails.
+
+The wire estimates differ by stage. On release 1.1's layout the worst path read +0.408 ns after the tree (placement's estimate), +0.002 after the repairs at global routing (the routes' estimate) and +0.741 ns once extracted. Setup is therefore repaired to zero after the tree, where the estimate is about 0.33 ns pessimistic; at global routing only paths that miss by more than 0.4 ns are repaired, since that estimate reads about 0.74 ns pessimistic; and the ECO repairs setup on the extracted wires with a margin of 0.03 ns for the hold stage and the final extraction.
+
+Power is not bought back with speed: at 125 MHz the release 1.1 targets (full load at most 47.5 mW, idle at most 3.4 mW, the command's clock power at most 11.0 mW) still hold on the new layout, with 5.3 mW of the full-load target to spare.
+
+If the sizing and the tree do not close the grade, the next attempts are, in order: synthesis at 6.666 ns, then a change to the normalizer's RTL that takes the load select out of the subtraction's input (an RTL change needs its path report, keeps the rank latency at most 6 cycles, and passes the locked testbench).
+
 Test
 ----
 
