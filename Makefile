@@ -62,14 +62,14 @@ $(stamps)/pdn.md5: $(stamps)/scan.md5 flow/setup.tcl flow/pdn.tcl constraints/ss
 	$(content_stamp)
 
 $(stamps)/place.md5: $(stamps)/pdn.md5 flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/mirror.tcl \
-  flow/layout_image.py constraints/ssp_func.sdc FORCE
+  flow/layout_image.py constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 
-$(stamps)/cts.md5: $(stamps)/place.md5 flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/ssp_func.sdc FORCE
+$(stamps)/cts.md5: $(stamps)/place.md5 flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 
 $(stamps)/global_route.md5: $(stamps)/cts.md5 flow/setup.tcl flow/corners.tcl flow/global_route.tcl \
-  flow/ram_diodes.tcl constraints/ssp_func.sdc FORCE
+  flow/ram_diodes.tcl constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 
 $(stamps)/route.md5: $(stamps)/global_route.md5 flow/setup.tcl flow/route.tcl FORCE
@@ -81,19 +81,19 @@ FINAL_FROM ?= hold
 export FINAL_FROM
 
 $(stamps)/final.md5: $(stage_dir)/$(FINAL_FROM).odb flow/setup.tcl flow/corners.tcl flow/final.tcl \
-  constraints/ssp_func.sdc FORCE
+  constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 
 $(stamps)/views.md5: $(stamps)/final.md5 flow/setup.tcl flow/views.tcl flow/view_slews.tcl constraints/ssp_func.sdc \
-  constraints/ssp_shift.sdc FORCE
+  constraints/ssp_150_func.sdc constraints/ssp_shift.sdc FORCE
 	$(content_stamp)
 
 $(stamps)/hold.md5: $(stamps)/eco.md5 flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/hold.tcl flow/ram_diodes.tcl \
-  constraints/ssp_func.sdc FORCE
+  constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 
 $(stamps)/eco.md5: $(stamps)/route.md5 flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/ram_diodes.tcl \
-  constraints/ssp_func.sdc FORCE
+  constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 
 # synthesis
@@ -154,7 +154,7 @@ $(stage_dir)/views/ssp.lef: $(stamps)/views.md5 | $(stage_dir)/final.odb $(stage
 	mkdir -p $(stage_dir)/views
 	VIEW_CORNER=fast $(openroad) flow/views.tcl 2>&1 | tee $(stage_dir)/views_fast.log
 	VIEW_CORNER=slow $(openroad) flow/views.tcl 2>&1 | tee $(stage_dir)/views_slow.log
-	cp $(stage_dir)/final.v $(stage_dir)/final.gds constraints/ssp_func.sdc constraints/ssp_shift.sdc \
+	cp $(stage_dir)/final.v $(stage_dir)/final.gds constraints/ssp_func.sdc constraints/ssp_150_func.sdc constraints/ssp_shift.sdc \
 	  $(stage_dir)/final_slow.spef $(stage_dir)/final_typ.spef $(stage_dir)/final_fast.spef $(stage_dir)/views/
 
 # the committed copies of the LEF and the Liberty views, which the sign-off
@@ -178,18 +178,23 @@ $(stage_dir)/hold.odb: $(stamps)/hold.md5 | $(stage_dir)/eco.odb
 # SIGNOFF_FLAGS passes --record or --release to the command; make release is
 # make signoff with the release bars. A release compares the figures with the
 # record and cannot write it, so a changed record is written by a run of its
-# own first. The strict antenna deck and the proofs run beside the command.
-# Every check runs, and any failure fails the target.
+# own first. The command runs once for each grade on the same build, 125 MHz
+# (signoff/ssp.toml, the specification's limits) and 150 MHz
+# (signoff/ssp_150.toml), and the power states run at both. The strict
+# antenna deck and the proofs run beside the command. Every check runs, and
+# any failure fails the target.
 signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
 	mkdir -p $(build_root)/logs
 	status=0; \
 	$(MAKE) --no-print-directory antenna-strict > $(build_root)/logs/antenna-strict.log 2>&1 & strict=$$!; \
 	$(MAKE) --no-print-directory -j 4 formal > $(build_root)/logs/formal.log 2>&1 & proofs=$$!; \
 	signoff run signoff/ssp.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/ssp_150.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
+	$(MAKE) --no-print-directory power-150 || status=1; \
 	$(MAKE) --no-print-directory antenna-strict-fault || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory view-check-fault || status=1; \

@@ -29,9 +29,10 @@ xcheck:
 	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/xcheck.log
 	grep -q "^XCHECK PASS" $(BUILD)/xcheck/xcheck.log
 
-# constraints and taps on the placed database
+# constraints and taps on the placed database, at both grades
 early: $(stage_dir)/placed.odb
 	signoff run signoff/ssp.toml --early $(stage_dir)/placed.odb -j $(NUM_CORES) --out $(signoff_out)/early
+	signoff run signoff/ssp_150.toml --early $(stage_dir)/placed.odb -j $(NUM_CORES) --out $(signoff_out)/early-150
 
 # scan shift through every chain, on the final netlist once it exists
 SCAN_NETLIST ?= $(stage_dir)/final.v

@@ -3,7 +3,7 @@ source $flow_dir/corners.tcl
 
 open_corners [stage_db placed]
 set block [ord::get_db_block]
-read_sdc $project_root/constraints/ssp_func.sdc
+read_sdc $flow_sdc
 set_corner_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -12,8 +12,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Built here in place of clock_tree_synthesis, whose tree for this block
 # carried 101 buf_16 delay buffers above the gates, chains of fanout 1 and
 # half-empty leaves. Every register of a clock sits behind the same stages:
-# trunk, tap driver, gate or head buffer, root, middle and leaf. RAM clock
-# pins hang on the tap drivers, ahead of their capture flops.
+# trunk, tap driver, gate or head buffer, root, middle and leaf. The RAM clock
+# pins of clk_core hang on the sixteenth-point buffers of the trunk, a stage
+# ahead of the tap drivers, so that the read paths into their capture flops
+# gain that stage's delay.
 set fanout_limit 8
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -157,8 +159,9 @@ proc sink_load {iterm} {
 # trunk
 # an H-tree along the centre line, from the centre to the quarter, eighth and
 # sixteenth points. Each of these last buffers feeds the tap drivers of its
-# column, at most 8 taps each from its north or south half.
-proc build_trunk {clock taps} {
+# column, at most 8 taps each from its north or south half, and the RAM clock
+# pins of its column.
+proc build_trunk {clock taps rams} {
   global block core_left core_right core_bottom core_top fanout_limit
   set middle_y [expr {($core_bottom + $core_top) / 2}]
   set column_width [expr {($core_right - $core_left) / 8.0}]
@@ -186,6 +189,12 @@ proc build_trunk {clock taps} {
         lassign [centre $group] driver_x driver_y
         lappend drivers [buffer_load [add_buffer ${clock}_tap_${column}_${half}_$index $driver_x $driver_y $group]]
         incr index
+      }
+    }
+    foreach ram $rams {
+      set ram_x [lindex $ram 1]
+      if {$ram_x >= $left && ($ram_x < $left + $column_width || $column == 7)} {
+        lappend drivers $ram
       }
     }
     if {[llength $drivers] > $fanout_limit} {
@@ -271,12 +280,13 @@ foreach clock {clk_core clk_fab} {
     set head [add_buffer ${clock}_free_head $x $y [list [buffer_load $root]]]
     lappend taps($clock) [buffer_load $head]
   }
-  lappend taps($clock) {*}$rams($clock)
 }
+# clk_fab has no trunk, so its RAM clock pin is a tap of its one driver
+lappend taps(clk_fab) {*}$rams(clk_fab)
 
 # trunk of each clock
 # clk_fab serves the host corner only, so one driver feeds all its taps
-set centre [build_trunk clk_core $taps(clk_core)]
+set centre [build_trunk clk_core $taps(clk_core) $rams(clk_core)]
 lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
 set port_buffer [add_buffer clk_core_port $pin_x [expr {$core_bottom + 20 * $dbu}] [list [buffer_load $centre]]]
 [$port_buffer findITerm A] connect [$block findNet clk_core]
@@ -300,10 +310,10 @@ detailed_placement
 # Branches differ in load and spread, so equal stages alone left 0.48 ns
 # between the registers of the earliest and the latest branch. An early
 # branch gets buf_2 stages in series ahead of its root, below its gate,
-# about 0.11 ns each at the slow corner, until it is within one stage of the
-# latest branch of its clock.
+# about 0.11 ns each at the slow corner, as many as bring it nearest to the
+# latest branch of its clock, within half a stage.
 set ::clock_tree_built 1
-source $project_root/constraints/ssp_func.sdc
+source $flow_sdc
 
 proc branch_latency {iterms} {
   set total 0.0
@@ -340,7 +350,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       if {$branch_clock ne $clock} {
         continue
       }
-      set count [expr {int(($latest - [dict get $latencies $name]) / $stage_delay)}]
+      set count [expr {int(round(($latest - [dict get $latencies $name]) / $stage_delay))}]
       puts [format "%s %-52s %.3f ns, %d stages added" $clock $name [dict get $latencies $name] $count]
       for {set index 0} {$index < $count} {incr index} {
         insert_delay $root ${name}_delay_${pass}_$index
@@ -351,7 +361,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 
 # port budgets follow the built tree
-source $project_root/constraints/ssp_func.sdc
+source $flow_sdc
 estimate_parasitics -placement
 report_slack $build_dir/reports/cts_unrepaired.rpt "after the tree, before repair, wires estimated from placement"
 report_clock_skew -setup

@@ -4,7 +4,7 @@ source $flow_dir/corners.tcl
 open_corners [stage_db routed]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/ssp_func.sdc
+read_sdc $flow_sdc
 set_corner_rc
 
 # the buffers that repair_design puts on long wires to the RAMs land past the
@@ -35,7 +35,8 @@ global_route -start_incremental
 source $flow_dir/ram_diodes.tcl
 protect_ram_inputs eco_ram_diode 80.0
 repair_design -cap_margin 40 -slew_margin 20 -verbose
-repair_timing -setup -setup_margin 0.0 -verbose
+# a small margin, for the hold stage's buffers and the final extraction
+repair_timing -setup -setup_margin 0.03 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 

@@ -7,7 +7,7 @@ if {[info exists ::env(FINAL_FROM)]} {
 }
 open_corners [stage_db $source_stage]
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/ssp_func.sdc
+read_sdc $flow_sdc
 
 # database, layout and netlist
 # written ahead of extraction, which drops the router's patches

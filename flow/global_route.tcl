@@ -3,7 +3,7 @@ source $flow_dir/corners.tcl
 
 open_corners [stage_db cts]
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/ssp_func.sdc
+read_sdc $flow_sdc
 set_corner_rc
 set_dont_use $dont_use_cells
 
@@ -40,8 +40,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
+# Setup is repaired here only where it misses by more than 0.4 ns: on release
+# 1.1's layout the estimate from the global routes read the worst path 0.74 ns
+# worse than extraction after detailed routing (+0.002 against +0.741 ns), so
+# a repair to zero here would size paths that need nothing. The ECO repairs
+# setup on the extracted wires.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin -0.4 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 0 [get_ports scan_en]

@@ -11,7 +11,7 @@ source $flow_dir/corners.tcl
 open_corners [stage_db eco]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/ssp_func.sdc
+read_sdc $flow_sdc
 set_corner_rc
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 open_stage [stage_db pdn]
 set block [ord::get_db_block]
-read_sdc $project_root/constraints/ssp_func.sdc
+read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -22,8 +22,12 @@ source $flow_dir/scan_stitch.tcl
 # every port that switches gets a buffer of its own. The scan controls are
 # freed from case analysis for both steps, which would otherwise pass them over
 # as constants and leave scan_en driving every scan flop straight from its pin.
+# Input buffers are sg13g2_buf_4: the buffer_ports default, a buf_1, drove
+# 126 fF at 0.80 ns of slew on fe_tvalid, the first stage of release 1.1's
+# worst port path. Outputs drive only the port's 20 fF and keep the default.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-buffer_ports
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
+buffer_ports -outputs
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

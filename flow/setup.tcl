@@ -16,6 +16,12 @@ if {[info exists ::env(NUM_CORES)]} {
   set_thread_count 8
 }
 
+# constraints that the flow closes at
+# the 150 MHz grade's functional mode, the tighter of the two grades in every
+# check that depends on the period: the 125 MHz grade is timed on the same
+# layout by its own sign-off configuration
+set flow_sdc $project_root/constraints/ssp_150_func.sdc
+
 # cells the platform keeps out of synthesis and repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
