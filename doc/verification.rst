@@ -310,7 +310,7 @@ lower     bands 0 to 5
 even      even bands
 ========  ====================================
 
-The targets are those of the implementation plan (section Power). Standard-cell power is power_mw less macro_power_mw, and the larger of the two partial loads counts. A missing report, a power check that did not pass or a missing figure fails the test. The generator ``tests/faults/power_idle_high.py`` writes reports whose idle standard-cell power is 22.5% of full load, and the check run on them with ``--reports-only`` fails the idle target.
+The targets are those of the implementation plan (section Power). Standard-cell power is power_mw less macro_power_mw, and the larger of the two partial loads counts. A missing report, a power check that did not pass or a missing figure fails the test. The generator ``tests/faults/power_idle_high.py`` writes reports whose idle standard-cell power is 22.5% of full load, and the check run on them with ``--reports-only`` fails the idle target. ``make power-150`` runs the same states at the 150 MHz grade, from the configuration ``signoff/ssp_150.toml``, whose workload runs the locked testbench with ``+period_ns=6.666``, and with ``--ratios-only`` it judges only the specification's two ratios, since the release 1.1 targets are figures of the 125 MHz grade. On the generator's reports ``--reports-only --ratios-only`` fails the idle ratio too (22.5%, limit 15%), besides the clock power figure that those reports lack.
 
 Four-state check
 ----------------
