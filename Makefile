@@ -89,6 +89,7 @@ $(stamps)/views.md5: $(stamps)/final.md5 flow/setup.tcl flow/views.tcl flow/view
 	$(content_stamp)
 
 $(stamps)/hold.md5: $(stamps)/eco.md5 flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/hold.tcl flow/ram_diodes.tcl \
+  flow/antenna_margin.tcl \
   constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 

@@ -100,7 +100,12 @@ set crowded_nets [crowded_nets]
 report_check_types -max_capacitance -max_slew -max_fanout
 puts "hold endpoints below $hold_margin ns: $endpoints, RAM outputs above 85% of their limit: [llength $loaded_outputs],\
   RAM inputs above 85% of their slew limit: [llength $slow_inputs], nets above 8 loads: [llength $crowded_nets]"
-if {$endpoints == 0 && [llength $loaded_outputs] == 0 && [llength $slow_inputs] == 0 && [llength $crowded_nets] == 0} {
+# the antenna margin of the routes as they stand (flow/antenna_margin.tcl)
+source $flow_dir/antenna_margin.tcl
+set margin_before [llength [antenna_margin_pins $build_dir/reports/hold_antenna_ratios_before.rpt 0.9]]
+puts "gate pins within 10% of their antenna limit: $margin_before"
+if {$endpoints == 0 && [llength $loaded_outputs] == 0 && [llength $slow_inputs] == 0 && [llength $crowded_nets] == 0 &&
+    $margin_before == 0} {
   set_case_analysis 0 [get_ports scan_en]
   write_db [stage_db hold]
   exit
@@ -224,6 +229,41 @@ detailed_route {*}$route_options
 for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_route {*}$route_options
+}
+
+# antenna margin
+# gate pins within 10% of their antenna limit get a diode beside them, and
+# their nets are routed again (flow/antenna_margin.tcl)
+set margin_pins [antenna_margin_pins $build_dir/reports/hold_antenna_ratios.rpt 0.9]
+puts "gate pins within 10% of their antenna limit: [llength $margin_pins]"
+if {[llength $margin_pins] > 0} {
+  global_route -start_incremental
+  set margin_nets [add_margin_diodes $margin_pins antenna_margin_diode]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![string match antenna_margin_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach net $margin_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/reports/hold_margin_congestion.rpt
+  detailed_route {*}$route_options
+  for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_options
+  }
+  puts "gate pins within 10% of their antenna limit after the diodes:\
+    [llength [antenna_margin_pins $build_dir/reports/hold_antenna_ratios_after.rpt 0.9]]"
 }
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -1,7 +1,7 @@
 Grade 2: the flow closed at 150 MHz
 ===================================
 
-The flow of the plan's section 150 MHz grade (doc/plan.rst) was run once, at 8 threads, in the main checkout from the floorplan to GDS and views: synthesis was kept as released (release 1.1's netlist, 44,598 cells), and the floorplan, scan and power grid stages were repeated unchanged. This build became run signoff-6 (runs/release-1.2.rst). The changes, each judged against the failing classes of run grade-1:
+The flow of the plan's section 150 MHz grade (doc/plan.rst) was run once, at 8 threads, in the main checkout from the floorplan to GDS and views: synthesis was kept as released (release 1.1's netlist, 44,598 cells), and the floorplan, scan and power grid stages were repeated unchanged. This build was recorded as run signoff-6 (commit e489222); the project's strict antenna check then failed on it, and its hold stage was run again with an antenna margin pass, which gave the build of run signoff-7 (section Antenna margin below, runs/release-1.2.rst). The changes, each judged against the failing classes of run grade-1:
 
 - every stage after the power grid times and repairs against ``constraints/ssp_150_func.sdc``;
 - the input ports get sg13g2_buf_4 buffers (``buffer_ports -inputs -buffer_cell sg13g2_buf_4``) in place of buf_1;
@@ -71,3 +71,10 @@ hold buffers after the tree    28                      24
 =============================  ======================  ======================
 
 The RAM clocks now arrive 0.15 to 0.20 ns earlier, which the RAM reads gain. Rounding the balance left clk_fab's branches within one stage where the truncation had added nothing (0.148 to 0.087 ns of spread) and added 37 buf_2 stages on clk_core. clk_core's register spread barely moved (0.358 to 0.348 ns at the slow corner): it is within the branches and from the wires, as in release 1.1, and the failing classes were closed by sizing without a change to it.
+
+Antenna margin
+--------------
+
+Run signoff-6 passed the sign-off command at both grades, but ``make signoff`` failed on the project's strict antenna deck (``make antenna-strict``), which counts only diodes as protection: 6 gate shapes over the ratio, at cumulative ratios of 200.0 to 200.2 against 200, on three gates: ``fanout16528/A`` and ``u_fe/_0932_/A1`` (Metal3) and ``u_back/u_out_fifo/pin_data[18]/D`` (Metal4). The router's own check had put the same pins at 199.43, 199.43 and 199.06, just under its limit. The route, ECO and hold stages repair antennas only once ``check_antennas`` counts a violation, so the 10% margin given to ``repair_antennas`` never reached a net that was just under the rule, and ``repair_antennas -ratio_margin 10`` called on such a layout added nothing.
+
+The hold stage, the last that routes, now reads the router's check in full (``check_antennas -verbose``), puts a sg13g2_antennanp beside every gate pin whose cumulative ratio on a layer is above 90% of its limit, legalizes the new diodes alone and routes their nets again (``flow/antenna_margin.tcl``). On signoff-6's routes it found 9 such pins (182.4 to 199.4 of 200), the three above among them, and none after the diodes. Only the hold stage and what follows it were run again; setup at 150 MHz stayed +0.155 ns and hold at the fast corner +0.061 ns on the flow's report. The clock figures of clk_core did not change; clk_fab's registers moved by 2 to 3 ps (0.924 to 1.012 ns, spread 0.088 ns, at the slow corner).
