@@ -65,7 +65,7 @@ Level RAM s also serves lanes 2s and 2s+1. Each group writes its own half of the
 
 The SRAMs' BIST pins are tied inactive and A_DLY and B_DLY are tied high.
 
-The gates behind a RAM input lie inside the macro, where the router's antenna check does not follow them, so every RAM input pin has an antenna diode on its net within 50 um of the pin. The diodes are added before the repairs at global routing, which then count them as loads, and again for any pin that a later buffer moves to a net of its own.
+The gates behind a RAM input lie inside the macro, where the router's antenna check does not follow them, so every RAM input pin has an antenna diode on its net within 50 um of the pin. The diodes are added before the repairs at global routing, which then count them as loads, and again for any pin that a later buffer moves to a net of its own. The hold stage, the last that routes, also puts a diode beside every gate pin whose cumulative ratio on a layer is above 90% of its limit by the router's check (``flow/antenna_margin.tcl``): the strict deck had found six gate shapes at 200.0 to 200.2 on nets that the router's check put just under 200, where the router's own repair does not act (run signoff-6, runs/grade-2.rst).
 
 Timing budgets
 --------------
@@ -170,14 +170,14 @@ trunk          clk_core: a buffer at the pin, then an H-tree along the centre li
                its sinks lie in the host corner.
 tap driver     one buffer for at most 8 taps of the same sixteenth of the core (clk_core) or for all taps
                (clk_fab)
-tap            a clock gate, the head buffer of the free registers, or a RAM clock pin
+tap            a clock gate, the head buffer of the free registers, or (clk_fab) a RAM clock pin
 root           one buffer beside its gate or head buffer, at the centre of its registers, with the delay
                stages of the balance ahead of it
 middle         at most 8 leaves each
 leaf           at most 8 registers each, the kit's fanout limit
 =============  ==========================================================================================
 
-Every register of a clock therefore sits behind the same stages: trunk, tap driver, gate or head buffer, root, middle and leaf. A gate is moved to the centre of its registers, so that its weak output drives one short net to its root, and its input is reached through the trunk. Leaves and middles are formed by halving each group along the longer side of its box until no part holds more than 8, which fills the leaves. The RAM clock pins hang on the tap drivers, four stages ahead of the registers.
+Every register of a clock therefore sits behind the same stages: trunk, tap driver, gate or head buffer, root, middle and leaf. A gate is moved to the centre of its registers, so that its weak output drives one short net to its root, and its input is reached through the trunk. Leaves and middles are formed by halving each group along the longer side of its box until no part holds more than 8, which fills the leaves. The RAM clock pins of clk_core hang on the trunk's sixteenth-point buffers, five stages ahead of the registers and one ahead of the tap drivers (section 150 MHz grade; in release 1.1 they hung on the tap drivers).
 
 Each buffer is the smallest of sg13g2_buf_2, _4, _8 and _16 whose output transition at the typical corner stays near 0.1 ns at its estimated load: the input capacitance of its loads plus a star of wire from the buffer to each of them at the slow corner's capacitance. The typical-corner limit on a register's clock pin is 0.15 ns. The internal energy of these buffers grows with their size (about 0.01, 0.02, 0.04 and 0.08 pJ a transition at the typical corner), so the small sizes at the leaves, which are most of the tree, carry most of the saving.
 

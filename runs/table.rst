@@ -25,6 +25,10 @@ clock dev2           tree stage, balance  +0.404/+2.421   0      +0.047  n/a    
 signoff-5            full sign-off        +0.751/+2.446   0      +0.054  0         0      44598  0.722 cells
 release-3            make release, twice  +0.751/+2.446   0      +0.054  0         0      44598  0.722 cells
 release-4            clean make release   +0.751/+2.446   0      +0.054  0         0      44598  0.722 cells
+grade-1              timing at 150 MHz    -0.531/+2.446   -30.7  +0.054  0         0      44598  0.722 cells
+signoff-6            full sign-off, both  +0.155/+2.461   0      +0.062  0         0      44598  0.729 cells
+signoff-7            hold stage again     +0.155/+2.451   0      +0.061  0         0      44598  0.729 cells
+release-5            clean make release   +0.155/+2.451   0      +0.061  0         0      44598  0.729 cells
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================
 
-The clock rows are the dev builds of the new clock tree (runs/clock-2.rst): dev1 and dev2 at the tree stage on placement's wire estimate, final1 on the extraction of its routes before the ECO, where its hold stage stopped. signoff-5 is the dev build final2 of that record. release-3 ran make release twice in one clone, the second time after the views fix (runs/release-1.1.rst).
+From grade-1 on, WNS of clk_core is that of the 150 MHz grade, the tighter one; at 125 MHz signoff-6 and signoff-7 have +1.317 ns (runs/release-1.2.rst). grade-1 is release-4's layout timed at 150 MHz. The clock rows are the dev builds of the new clock tree (runs/clock-2.rst): dev1 and dev2 at the tree stage on placement's wire estimate, final1 on the extraction of its routes before the ECO, where its hold stage stopped. signoff-5 is the dev build final2 of that record. release-3 ran make release twice in one clone, the second time after the views fix (runs/release-1.1.rst).

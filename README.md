@@ -1,53 +1,101 @@
 # Hwamei-SSP
 
-Hwamei-SSP is the split-spectrum grain-noise suppressor of a portable ultrasonic flaw detector SoC. It takes 12-bit A-scans from the acquisition front-end on a 16-bit AXI4-Stream (clk_core, 125 MHz), splits each A-scan into 12 overlapping Gaussian bands with four MAC lanes, normalizes each band's envelope by its running level, keeps one order statistic of the enabled bands per output period, and sends the result to the host DMA on a 32-bit AXI4-Stream (clk_fab, 100 MHz) through an asynchronous crossing buffer. It is one flat block, `ssp`, on IHP SG13G2, with five SRAM macros, in a 4:1 outline of 3114.72 x 778.68 um.
+Hwamei-SSP is the split-spectrum grain-noise suppressor of a portable ultrasonic flaw detector SoC. It takes 12-bit A-scans from the acquisition front-end on a 16-bit AXI4-Stream (clk_core, 125 MHz, or 150 MHz in the 150 MHz grade), splits each A-scan into 12 overlapping Gaussian bands with four MAC lanes, normalizes each band's envelope by its running level, keeps one order statistic of the enabled bands per output period, and sends the result to the host DMA on a 32-bit AXI4-Stream (clk_fab, 100 MHz) through an asynchronous crossing buffer. It is one flat block, `ssp`, on IHP SG13G2, with five SRAM macros, in a 4:1 outline of 3114.72 x 778.68 um.
 
 ![routed layout](runs/routed.png)
 
-Routed layout of release 1.1 (runs signoff-5 and release-4, commit b8f387c).
+Routed layout of release 1.2 (run signoff-7, the flow of commit df1e74a).
 
 ## Status
 
-The block is **released as 1.1** at commit b8f387c. Its clock tree is the flow's own and takes 61% less clock power than release 1.0's, and nothing else of the design changed. The record of its figures was written by `signoff run signoff/ssp.toml --record` on a dev build of the same flow (run signoff-5) and committed in eef02fd. A fresh clone of b8f387c with an empty build folder then ran `make release` once, from synthesis to **SIGNOFF PASS (32 checks passed)** from `signoff run signoff/ssp.toml --release`, and passed every one of the project's own checks, in 71 minutes with `NUM_CORES=8` (run release-4, runs/release-1.1.rst). Its views, record figures, power figures and clock tree equal signoff-5's. An earlier clone, of eef02fd, had failed the command's rebuilt check on the order of two arcs in the slow Liberty view, which b8f387c fixes, and passed once brought to b8f387c (run release-3). The kit's extra DRC rules, which a release of this size leaves out of the command's run, ran on release-4's GDS with `make drc-extra`: PASS, 862 rules (590 of the main decks and 272 extra), 0 markers (run drc-extra-4). `signoff/pending` is empty.
+Release 1.2 adds a **150 MHz speed grade**: one layout, GDS, LEF and pair of Liberty views signs off with clk_core at 125 MHz against the specification's limits (`signoff/ssp.toml`) and at 150 MHz against the grade's own limits (`signoff/ssp_150.toml`), which differ only in clk_core's functional period (6.666 ns) and the fe_* budgets (3.0 ns, 45% of it). The flow closes at the 150 MHz constraints. On the dev build of the flow of commit df1e74a (run signoff-7), `signoff run --record` gave **SIGNOFF PASS ssp (31 checks)** and **SIGNOFF PASS ssp_150 (30 checks)**, and every own check passed; the record was committed in df1e74a. The first record, signoff-6 (e489222), passed the command at both grades but failed the project's strict antenna deck on 6 gate shapes at ratios of 200.0 to 200.2, which the hold stage's new antenna margin pass mends (runs/grade-2.rst). A fresh clone of df1e74a with an empty build folder then ran `make release` once, from synthesis to **SIGNOFF PASS ssp (32 checks)** and **SIGNOFF PASS ssp_150 (31 checks)** from `signoff run --release`, and passed every one of the project's own checks, in 112 minutes with `NUM_CORES=8` (run release-5, runs/release-1.2.rst); its build equals signoff-7's in all 18 stage files and views, GDS included. The kit's extra DRC rules ran on that GDS with `make drc-extra`: PASS, 862 rules, 0 markers (run drc-extra-5). **Release 1.2 is the commit that brings this README**: it differs from df1e74a, where the release ran, only in the README, the integration manual, the plan and the run records.
 
-Release 1.0 is commit 92f6b33 (run signoff-4). A fresh clone of it, with an empty build folder, still ran `make release` to SIGNOFF PASS (32 checks) and every own check of its own in 72 minutes (run rebuild-1.0, runs/release-1.1.rst).
+Release 1.1 is commit b8f387c (runs signoff-5 and release-4) and release 1.0 is commit 92f6b33 (run signoff-4). A fresh clone of each ran `make release` to SIGNOFF PASS (32 checks) and every own check of its own in the previous session (runs release-4 and rebuild-1.0, runs/release-1.1.rst), and `bash .ci/run` passed on a fresh clone of each in this one. `signoff/pending` is empty.
 
-| Target | Limit | Measured | Run, commit |
+Targets at both grades. The 125 MHz column is the specification's; the 150 MHz column is the grade's (plan, section 150 MHz grade). Timing in ns from the sign-off command; run signoff-7, flow and record of df1e74a, unless named.
+
+| Target | Limit | 125 MHz | 150 MHz |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 240 ps | no negative slack | +0.751 ns func, +1.525 ns shift | release-4, b8f387c |
-| Hold, every corner and mode (50 ps) | no negative slack | +0.054 ns (fast corner, both modes) | release-4, b8f387c |
-| clk_fab setup, slow corner, 300 ps | no negative slack | +2.446 ns (flow's report) | release-4, b8f387c |
-| Port budgets (fe_* 3.6 ns, host_* 4.0 ns, mean arrival) | met | met, port register skew 0.146 ns | release-4, b8f387c |
-| Modes | func and shift | both pass, slow, typical and fast corners | release-4, b8f387c |
-| Output rate | one word every 4B = 48 cycles (ratio at most 1.01) | 48 cycles, ratio 1.00 | release-4 bench, b8f387c |
-| Samples held off within an A-scan | 0 | 0 | release-4 bench, b8f387c |
-| Rank latency | at most 6 cycles | 5 by construction, RTL assertion in every run | release-4 bench, b8f387c |
-| Static IR drop | 3% per rail | 0.18% (VSS), 0.08% (VDD) | release-4, b8f387c |
-| Outline | 4:1, long edges north and south, at most 2,431,935 um2, 52% | die 3114.72 x 778.68 um (aspect 4.000, 2,425,370 um2), core 3054.24 x 763.56 um, 52.65% | release-4, b8f387c |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | 0 nets above Metal5, 0 supply nets above TopMetal1 | release-4, b8f387c |
-| DRC, LVS | clean | 0 markers (590 rules of the main decks), LVS clean; 272 extra rules 0 markers | release-4 and drc-extra-4, b8f387c |
-| Antennas | no violation | command 0; strict deck 0 gate shapes over the ratio | release-4, b8f387c |
-| Idle standard-cell power | at most 15% of full load | 4.8% (1.55 mW) | release-4 (make power), b8f387c |
-| Partial load (half the bands) | at most 65% of full load | 57.9% (bands 0 to 5; even bands 56.1%) | release-4 (make power), b8f387c |
-| Full-load power (typical corner) | release 1.1: at most 47.5 mW | 42.18 mW (release 1.0: 52.75) | release-4 (make power), b8f387c |
-| Idle power (typical corner) | release 1.1: at most 3.4 mW | 1.55 mW (release 1.0: 4.46) | release-4 (make power), b8f387c |
-| Clock power, command's figure, full load | release 1.1: at most 11.0 mW | 6.56 mW (release 1.0: 16.89) | release-4 (make power), b8f387c |
-| Standard cells | about 45,000 (planned at B = 12) | 44,598 synthesized | release-4, b8f387c |
+| clk_core setup, func, slow corner, 5% OCV, 240 ps | no negative slack | +1.317 (fe_tvalid to u_fe/main_data[10]) | +0.155 (u_history/history[229] to pair_sum[167]) |
+| setup func, typical / fast corner | no negative slack | +2.443 / +3.068 | +1.709 / +2.334 |
+| setup shift, slow / typical / fast (50 ns) | no negative slack | +2.357 / +4.571 / +5.828 | the same (shared shift mode) |
+| TNS, failing endpoints | 0 | 0, 0 in every mode and corner | 0, 0 in every mode and corner |
+| Hold, every corner and mode (50 ps) | no negative slack | +0.140 / +0.089 / +0.061 (slow / typical / fast) | the same |
+| clk_fab setup, slow corner, 300 ps | no negative slack | +2.451 (flow's report) | the same |
+| Port budgets (mean arrival) | fe_* 3.6 ns (125) or 3.0 ns (150), host_* 4.0 ns | met, port register skew 0.085 | met, port register skew 0.085 |
+| Output rate | one word every 4B = 48 cycles (ratio at most 1.01) | 48 cycles, ratio 1.00 (bench) | the same bench |
+| Samples held off within an A-scan | 0 | 0 | 0 |
+| Rank latency | at most 6 cycles | 5 by construction, RTL assertion in every run | unchanged RTL |
+| Static IR drop | 3% per rail | 0.154% | 0.184% |
+| Outline | 4:1, long edges north and south, at most 2,431,935 um2 | die 3114.72 x 778.68 um (aspect 4.000, 2,425,370 um2), core 3054.24 x 763.56 um | one layout |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (command's routing check) | one layout |
+| DRC, LVS | clean | 0 markers (590 rules of the main decks), LVS clean; extra rules: 862 rules 0 markers (drc-extra-5) | one layout |
+| Antennas | no violation | command 0; strict deck 0 gate shapes over the ratio | one layout |
+| Idle standard-cell power | at most 15% of full load | 4.8% (1.57 mW) | 4.6% (1.81 mW) |
+| Partial load (half the bands) | at most 65% of full load | 57.9% (bands 0 to 5; even bands 56.1%) | 57.9% (bands 0 to 5; even bands 56.1%) |
+| Full-load power (typical corner) | release 1.1: at most 47.5 mW (125 MHz) | 42.36 mW | 50.77 mW (reported) |
+| Idle power (typical corner) | release 1.1: at most 3.4 mW (125 MHz) | 1.58 mW | 1.81 mW (reported) |
+| Clock power, command's figure, full load | release 1.1: at most 11.0 mW (125 MHz) | 6.57 mW | 7.86 mW (reported) |
+| Standard cells | about 45,000 (planned at B = 12) | 44,598 synthesized; 53,606 placed with tree, repair, ties and diodes | one netlist |
 
-The specification first planned about 32,000 cells at B = 16. The trial synthesis gave 50,287 cells at B = 16 and 45,299 at B = 12, so B was set to 12 (runs/trial-synthesis.rst), and the planned size was corrected to 45,000. The three release 1.1 power targets come from the job that asked for the new tree; `make power` holds them beside the specification's two ratios. Power figures come from the gate-level runs of each state, without cell delays, so glitch power is left out.
+The specification first planned about 32,000 cells at B = 16. The trial synthesis gave 50,287 cells at B = 16 and 45,299 at B = 12, so B was set to 12 (runs/trial-synthesis.rst), and the planned size was corrected to 45,000. The three power targets of release 1.1 hold at 125 MHz, where `make power` judges them beside the specification's two ratios; `make power-150` judges the ratios at 150 MHz and reports the rest. Power figures come from the gate-level runs of each state, without cell delays, so glitch power is left out.
 
 ### Power
 
-Each state is simulated on the final netlist and its activity read by the sign-off command's power check at the typical corner, with the extracted parasitics (`make power` of runs signoff-5 and release-4, which gave the same figures to the last digit, commit b8f387c):
+Each state is simulated on the final netlist and its activity read by the sign-off command's power check at the typical corner, with the extracted parasitics (`make power` and `make power-150` of run signoff-7):
 
-| State | Total (mW) | Macros | Standard cells | Flip-flops | Clock tree | Clock gates | Other logic | Clock power (command) | Share of full load |
-|---|---|---|---|---|---|---|---|---|---|
-| full load, 12 bands | 42.18 | 9.71 | 32.47 | 16.73 | 6.32 | 0.24 | 9.19 | 6.56 | 100% |
-| idle | 1.55 | 0.00 | 1.55 | 0.55 | 0.88 | 0.11 | 0.01 | 0.99 | 3.7% (cells 4.8%) |
-| bands 0 to 5 | 24.43 | 2.83 | 21.61 | 11.22 | 4.53 | 0.20 | 5.66 | 4.72 | 57.9% |
-| even bands | 23.66 | 2.62 | 21.05 | 11.02 | 4.37 | 0.20 | 5.46 | 4.57 | 56.1% |
+| State | Grade | Total (mW) | Macros | Standard cells | Flip-flops | Clock tree | Clock gates | Other logic | Clock power (command) | Share of full load |
+|---|---|---|---|---|---|---|---|---|---|---|
+| full load, 12 bands | 125 MHz | 42.36 | 9.70 | 32.66 | 16.72 | 6.34 | 0.23 | 9.37 | 6.57 | 100% |
+| idle | 125 MHz | 1.58 | 0.00 | 1.57 | 0.55 | 0.91 | 0.11 | 0.01 | 1.02 | 3.7% (cells 4.8%) |
+| bands 0 to 5 | 125 MHz | 24.54 | 2.82 | 21.72 | 11.22 | 4.54 | 0.20 | 5.77 | 4.73 | 57.9% |
+| even bands | 125 MHz | 23.77 | 2.61 | 21.16 | 11.01 | 4.38 | 0.20 | 5.57 | 4.58 | 56.1% |
+| full load, 12 bands | 150 MHz | 50.77 | 11.64 | 39.13 | 20.03 | 7.59 | 0.28 | 11.24 | 7.86 | 100% |
+| idle | 150 MHz | 1.81 | 0.00 | 1.81 | 0.61 | 1.06 | 0.14 | 0.01 | 1.20 | 3.6% (cells 4.6%) |
+| bands 0 to 5 | 150 MHz | 29.39 | 3.39 | 26.00 | 13.42 | 5.42 | 0.23 | 6.93 | 5.65 | 57.9% |
+| even bands | 150 MHz | 28.46 | 3.13 | 25.33 | 13.17 | 5.23 | 0.24 | 6.69 | 5.47 | 56.1% |
 
 Flip-flops are the scan flops (the netlist has no lockup latches), the clock tree is the tree's buffers, and other logic includes the repair buffers, ties and antenna diodes. In idle the clock still runs through the trunk of the tree, the tap drivers, the gates' clock pins and the free branches to the registers that the plan keeps on the free clocks (reset synchronizers, the crossing buffer's pointers and flags, the host valid flag and the rank network's configuration registers).
+
+## Release 1.2
+
+Release 1.2 adds the 150 MHz grade. The RTL, the testbench, synthesis, the floorplan and the specification's limits are those of release 1.1; the flow from placement on, the clock tree's RAM taps and balance, and the sign-off configurations changed.
+
+- Release 1.1's layout timed at 150 MHz (run grade-1, runs/grade-1.rst) missed setup in mode func at the slow corner by 0.531 ns on 169 of 9,954 endpoints (TNS -30.65 ns): 142 between registers of different clock gates, 26 within one gate, all in the normalizers (124), the level units (34) and the lanes (11), and one level-RAM read at -0.001 ns. The failing paths spent up to 1.8 ns in buf_1 fanout and placement buffers at up to 0.69 ns of slew, which the flow had never sized because at 125 MHz they had 0.75 ns to spare; their clock skew cost 0.15 ns on average between gates and 0.04 ns within one. The fe_tvalid path had +0.017 ns, with a buf_1 port buffer driving 126 fF at 0.80 ns of slew.
+- The plan's section 150 MHz grade (doc/plan.rst) was committed on its own (d025164) before the flow change (7a32e62): every stage after the power grid times and repairs against `constraints/ssp_150_func.sdc`; input port buffers are sg13g2_buf_4; clk_core's RAM clock pins hang on the trunk's sixteenth-point buffers, one stage ahead of the tap drivers; the balance adds the nearest number of stages; setup is repaired after the tree, at global routing only below -0.4 ns (that estimate reads 0.6 to 0.7 ns pessimistic) and in the ECO on the extraction.
+- The first build of that flow closed the grade (run grade-2, runs/grade-2.rst): the tree stage's setup repair took -0.584 ns to +0.003 ns on placement's estimate by sizing up 61 cells and adding 20 buffers, and after routing the classes of grade-1 read +0.155 (gated to other gate), +0.388 (within a gate), +0.341 (RAM reads) and +0.583 ns (fe_tvalid). No RTL change was needed, so function, proofs, coverage and mutants are those of release 1.1.
+- That build's `make signoff` failed the project's strict antenna deck: 6 gate shapes at cumulative ratios of 200.0 to 200.2, on nets that the router's check put at 199.1 to 199.4, since the flow's antenna loops repaired only nets already over the rule. The hold stage now puts a diode beside every gate pin within 10% of its limit by the router's check (`flow/antenna_margin.tcl`): 9 pins, none after, and the strict deck found 0 (df1e74a, run signoff-7).
+- `signoff/ssp_150.toml` and `signoff/ssp_150.limits.toml` are the grade's sign-off configuration and limits, `constraints/ssp_150_func.sdc` its functional constraints (shift is shared), and `make signoff`/`make release` run both configurations and `make power-150`. The hand-off views include the constraints of both grades, and doc/integration.rst gives each grade's clocks, budgets and constraints.
+
+| Figure | Release 1.1 (signoff-5, release-4) | Release 1.2 (signoff-7) |
+|---|---|---|
+| setup func slow / typical / fast, 125 MHz | +0.751 / +2.123 / +2.904 | +1.317 / +2.443 / +3.068 |
+| setup func slow / typical / fast, 150 MHz | -0.531 (169 failing, TNS -30.65) / +1.389 / +2.170 | +0.155 / +1.709 / +2.334 |
+| setup shift slow / typical / fast | +1.525 / +4.089 / +5.547 | +2.357 / +4.571 / +5.828 |
+| hold, both modes, slow / typical / fast | +0.164 / +0.100 / +0.054 | +0.140 / +0.089 / +0.061 |
+| failing endpoints, TNS | 0 at 125 MHz; 169, -30.65 ns at 150 MHz (func, slow) | 0 everywhere |
+| clk_core register latency and spread, slow | 1.905 to 2.262 ns, 0.358 | 1.970 to 2.318 ns, 0.348 |
+| clk_core register spread, typical / fast | 0.217 / 0.135 | 0.204 / 0.110 |
+| clk_core RAM clock latency, slow | 1.139 to 1.297 ns | 0.992 to 1.097 ns |
+| clk_fab register spread, slow | 0.148 | 0.088 |
+| port register skew | 0.146 | 0.085 |
+| clock buffers, balance stages, hold buffers after the tree | 901, 102, 28 | 937, 139, 24 |
+| cell area (command), utilization | 722,017 um2, 56% | 728,728 um2 (+0.9%), 57% |
+| placed instances without fill | 52,941 | 53,606 |
+| power full / idle / partial, 125 MHz (mW) | 42.18 / 1.55 / 24.43 | 42.36 / 1.58 / 24.54 |
+| power full / idle / partial, 150 MHz (mW) | 50.55 / 1.78 / 29.25 (grade-1) | 50.77 / 1.81 / 29.39 |
+| clock power, full load, 125 / 150 MHz (mW) | 6.56 / 7.84 | 6.57 / 7.86 |
+
+What stays open in release 1.2:
+
+- The 150 MHz grade has 0.155 ns of setup at the slow corner. Its worst path, in the history unit, has a nand2_1 driving 0.154 pF of routed wire (1.216 ns), which the ECO left because it repairs only below +0.03 ns.
+- The grade's limits file is the project's own, not part of the locked specification.
+- clk_core's registers still spread by 0.35 ns at the slow corner, within branches and from the wires; the grade closed by sizing without a change to it.
+- The tie cells stay one per constant pin (4,219 tiehi and 732 tielo in release 1.1), which the job left for later.
+- Density is left to the SoC's fill. The command does not check it on a block, and the block draws no fill of its own.
+- The mutation check itself still counts the six proved mutants as survivors, 29 of 30 and 15 of 20 caught (runs/lemma-1.rst). One step of the argument for mutant 92 rests on reading the RTL.
+- The Liberty views are nominal: the block's 5% OCV is not in their setup and hold arcs, and the SoC must add it on the input paths (doc/integration.rst). The same two views serve both grades, since their arcs do not depend on the period.
+- Releases 1.0 and 1.1 were rebuilt to sign-off from fresh clones in the previous session (runs/release-1.1.rst), not again in this one; in this one `bash .ci/run` passed on a fresh clone of each (runs/release-1.2.rst).
 
 ## Release 1.1
 
@@ -103,25 +151,25 @@ The project needs these tools on the path: the `signoff` command (the project's 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, four-state check, strict antenna checker on a failing input, flow through placement, floorplan check, early sign-off, and bench, coverage, mutants and every goal on the placed database |
+| `make ci` | the test command: model self-test and case check, four-state check, strict antenna checker on a failing input, flow through placement, floorplan check, early sign-off of both grades, and bench, coverage, mutants and every goal on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/ssp/base/` |
 | `make final gds views` | clock tree, routing, ECO, hold stage, final database, netlist, SPEF, GDS and the hand-off views |
-| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/ssp.toml` and the project's own checks |
+| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/ssp.toml` (125 MHz) and `signoff run signoff/ssp_150.toml` (150 MHz) and the project's own checks |
 | `make release` | `make signoff` with the command's release bars (`--release`); a changed record is first written by `make signoff SIGNOFF_FLAGS=--record` |
 | `make drc-extra` | the command's drc with the kit's extra rules on the final GDS, outside `make signoff` (2 h 45 min at 4 jobs or more; the copied configuration triples the command's time-outs) |
 | `make antenna-strict` | the kit's antenna deck made stricter at run time (only a diode protects a gate) on the final GDS |
-| `make scan-sim`, `make xcheck`, `make power` | scan shift through all nine chains, four-state check after reset, power of the full, idle and partial loads |
+| `make scan-sim`, `make xcheck`, `make power`, `make power-150` | scan shift through all nine chains, four-state check after reset, power of the full, idle and partial loads at 125 MHz (with the release 1.1 targets) and at 150 MHz (the specification's ratios) |
 | `make formal` | SBY proofs of the surviving mutants and of their rules (`make formal-fault` must fail two) |
 | `make view-check` | the views at a small top against the block's own port timing (`make view-check-fault` must refuse wrong views) |
 | `make -f views.mk clock-report` | the built clock tree by branch and cell, its levels and leaves, the worst path between groups of clock sinks, and a picture of the tree |
 
-`make signoff` runs, after the command: scan-sim, xcheck, check-floorplan, power, antenna-strict, antenna-strict-fault, view-check, view-check-fault, formal and formal-fault. Any failure fails the target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which a release cannot do.
+`make signoff` runs, after the command at both grades: scan-sim, xcheck, check-floorplan, power, power-150, antenna-strict, antenna-strict-fault, view-check, view-check-fault, formal and formal-fault. Any failure fails the target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which a release cannot do.
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a fresh clone with an empty HOME and build folder, `bash .ci/run` passed in 8 minutes with the default `NUM_CORES=8` on commit 29d7b8b, whose files differ from this commit's only in the README and the run records, and in 10 minutes with `NUM_CORES=3` on b8f387c. One `make release` from a fresh clone took 71 minutes with `NUM_CORES=8` for release 1.1 (release-4, 41 of them to GDS and views); release 1.0's took 1 h 50 min on an earlier machine (release-2).
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a fresh clone with an empty HOME and build folder, `bash .ci/run` passed in 13 min 39 s with `NUM_CORES=3` on commit df1e74a, the commit of the release run, whose files differ from this commit's only in the README, the manuals and the run records, while the release run used 8 more cores beside it; on release 1.1 (b8f387c) in 12 min 36 s and on release 1.0 (92f6b33) in 10 min 48 s, the same way (runs/release-1.2.rst). One `make release` from a fresh clone took 112 minutes with `NUM_CORES=8` for release 1.2 (release-5, 55 of them to GDS and views, with both grades signed off and the power states run at both), against 71 minutes for release 1.1 (release-4).
 
 ### Hand-off views
 
-`make views` writes every view of the final database into `build/ssp/base/views/`: `final.gds`, the abstract `ssp.lef`, the timing models `ssp_slow.lib` and `ssp_fast.lib`, the netlist `final.v`, the SPEF of the slow, typical and fast extractions and the constraints of both modes. `make views-update` copies the LEF and both Liberty files into `views/`, where they are committed, and the sign-off command compares them with each build. `make -f views.mk pin-map clock-figures` regenerates the pin map and clock tables of the integration manual (`doc/pin_map.rst`, `doc/clock_figures.rst`).
+`make views` writes every view of the final database into `build/ssp/base/views/`: `final.gds`, the abstract `ssp.lef`, the timing models `ssp_slow.lib` and `ssp_fast.lib`, the netlist `final.v`, the SPEF of the slow, typical and fast extractions and the constraints of both grades and modes (`ssp_func.sdc`, `ssp_150_func.sdc`, `ssp_shift.sdc`). `make views-update` copies the LEF and both Liberty files into `views/`, where they are committed, and the sign-off command compares them with each build. `make -f views.mk pin-map clock-figures` regenerates the pin map and clock tables of the integration manual (`doc/pin_map.rst`, `doc/clock_figures.rst`).
 
 ## Layout of the repository
 
@@ -131,9 +179,9 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a fres
 | `tb/` | top-level self-checking testbench |
 | `model/` | bit-exact reference model, which also generates `tests/cases/` |
 | `tests/` | generated cases, the four-state check, scan and power scripts, mutant proofs, view checks and deliberate faults |
-| `constraints/` | SDC for the func and shift modes |
+| `constraints/` | SDC for the func mode of each grade and the shared shift mode |
 | `flow/` | ORFS synthesis settings and the flow's Tcl stages |
 | `views/` | committed LEF and Liberty views of the release |
-| `signoff/` | sign-off configuration, the locked limits and the (empty) pending list |
+| `signoff/` | sign-off configurations of both grades, the locked limits, the 150 MHz grade's own limits and the (empty) pending list |
 | `doc/` | interface specification, implementation plan, verification plan, integration manual, design review |
 | `runs/` | run table, run records and layout pictures |
