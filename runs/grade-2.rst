@@ -70,7 +70,7 @@ clk_fab registers, slow        0.824 to 0.972, 0.148   0.922 to 1.009, 0.087
 hold buffers after the tree    28                      24
 =============================  ======================  ======================
 
-The RAM clocks now arrive 0.15 to 0.20 ns earlier, which the RAM reads gain. Rounding the balance left clk_fab's branches within one stage where the truncation had added nothing (0.148 to 0.087 ns of spread) and added 37 buf_2 stages on clk_core. clk_core's register spread barely moved (0.358 to 0.348 ns at the slow corner): it is within the branches and from the wires, as in release 1.1, and the failing classes were closed by sizing without a change to it.
+The tree's picture, drawn by the same report from the cells' places, is runs/clock-tree-3.png (release 1.1's is runs/clock-tree-2.png); the red edges from the trunk to the RAMs are the new RAM taps. The RAM clocks now arrive 0.15 to 0.20 ns earlier, which the RAM reads gain. Rounding the balance left clk_fab's branches within one stage where the truncation had added nothing (0.148 to 0.087 ns of spread) and added 37 buf_2 stages on clk_core. clk_core's register spread barely moved (0.358 to 0.348 ns at the slow corner): it is within the branches and from the wires, as in release 1.1, and the failing classes were closed by sizing without a change to it.
 
 Antenna margin
 --------------

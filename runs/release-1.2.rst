@@ -27,6 +27,8 @@ release-5              a fresh clone of df1e74a with an empty build folder, one 
 drc-extra-5            the command's drc with the kit's extra rules on signoff-7's GDS             PASS, 0 markers
 ci-df1e74a             ``bash .ci/run`` in a fresh clone of df1e74a with an empty HOME and build    passed (exit 0)
                        folder, ``NUM_CORES=3``, beside release-5, in 13 min 39 s
+ci-ad05a68             ``bash .ci/run`` in a fresh clone of ad05a68 with an empty HOME and build    passed (exit 0)
+                       folder, default ``NUM_CORES=8``, alone on the machine, in 7 min 40 s
 ci-b8f387c-2           the same on release 1.1 (b8f387c), in 12 min 36 s                           passed (exit 0)
 ci-92f6b33-2           the same on release 1.0 (92f6b33), in 10 min 48 s                           passed (exit 0)
 =====================  ==========================================================================  ==================

@@ -31,4 +31,4 @@ signoff-7            hold stage again     +0.155/+2.451   0      +0.061  0      
 release-5            clean make release   +0.155/+2.451   0      +0.061  0         0      44598  0.729 cells
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================
 
-From grade-1 on, WNS of clk_core is that of the 150 MHz grade, the tighter one; at 125 MHz signoff-6 and signoff-7 have +1.317 ns (runs/release-1.2.rst). grade-1 is release-4's layout timed at 150 MHz. The clock rows are the dev builds of the new clock tree (runs/clock-2.rst): dev1 and dev2 at the tree stage on placement's wire estimate, final1 on the extraction of its routes before the ECO, where its hold stage stopped. signoff-5 is the dev build final2 of that record. release-3 ran make release twice in one clone, the second time after the views fix (runs/release-1.1.rst).
+From grade-1 on, WNS of clk_core is that of the 150 MHz grade, the tighter one; at 125 MHz signoff-6 and signoff-7 have +1.317 ns (runs/release-1.2.rst). grade-1 is release-4's layout timed at 150 MHz. signoff-6 passed the command at both grades but failed the project's strict antenna deck (6 gate shapes at 200.0 to 200.2); signoff-7 is its build with the hold stage run again with the antenna margin pass, and release-5's build equals signoff-7's in all 18 outputs (runs/grade-2.rst, runs/release-1.2.rst). The clock rows are the dev builds of the new clock tree (runs/clock-2.rst): dev1 and dev2 at the tree stage on placement's wire estimate, final1 on the extraction of its routes before the ECO, where its hold stage stopped. signoff-5 is the dev build final2 of that record. release-3 ran make release twice in one clone, the second time after the views fix (runs/release-1.1.rst).

@@ -124,7 +124,7 @@ Release 1.1 is commit b8f387c. It changes the clock tree and nothing else of the
 | hold buffers after the tree | 165 | 28 |
 | cell area (command) | 762,694 um2, utilization 58.1% | 722,017 um2, utilization 56.4% |
 
-What stays open in release 1.1:
+What stayed open in release 1.1 (the fe_tvalid input buffer and clk_fab's spread are mended in release 1.2, above):
 
 - Density is left to the SoC's fill. The command does not check it on a block, and the block draws no fill of its own.
 - The mutation check itself still counts the six proved mutants as survivors, 29 of 30 and 15 of 20 caught (runs/lemma-1.rst). One step of the argument for mutant 92 rests on reading the RTL.
@@ -165,7 +165,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 
 `make signoff` runs, after the command at both grades: scan-sim, xcheck, check-floorplan, power, power-150, antenna-strict, antenna-strict-fault, view-check, view-check-fault, formal and formal-fault. Any failure fails the target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which a release cannot do.
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a fresh clone with an empty HOME and build folder, `bash .ci/run` passed in 13 min 39 s with `NUM_CORES=3` on commit df1e74a, the commit of the release run, whose files differ from this commit's only in the README, the manuals and the run records, while the release run used 8 more cores beside it; on release 1.1 (b8f387c) in 12 min 36 s and on release 1.0 (92f6b33) in 10 min 48 s, the same way (runs/release-1.2.rst). One `make release` from a fresh clone took 112 minutes with `NUM_CORES=8` for release 1.2 (release-5, 55 of them to GDS and views, with both grades signed off and the power states run at both), against 71 minutes for release 1.1 (release-4).
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. From a fresh clone with an empty HOME and build folder, `bash .ci/run` passed in 7 min 40 s with the default `NUM_CORES=8` on commit ad05a68, whose files differ from this commit's only in the README and the run records; before that in 13 min 39 s with `NUM_CORES=3` on commit df1e74a, the commit of the release run, whose files differ from this commit's only in the README, the manuals and the run records, while the release run used 8 more cores beside it; on release 1.1 (b8f387c) in 12 min 36 s and on release 1.0 (92f6b33) in 10 min 48 s, the same way (runs/release-1.2.rst). One `make release` from a fresh clone took 112 minutes with `NUM_CORES=8` for release 1.2 (release-5, 55 of them to GDS and views, with both grades signed off and the power states run at both), against 71 minutes for release 1.1 (release-4).
 
 ### Hand-off views
 
