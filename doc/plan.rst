@@ -231,6 +231,95 @@ Power is not bought back with speed: at 125 MHz the release 1.1 targets (full lo
 
 If the sizing and the tree do not close the grade, the next attempts are, in order: synthesis at 6.666 ns, then a change to the normalizer's RTL that takes the load select out of the subtraction's input (an RTL change needs its path report, keeps the rank latency at most 6 cycles, and passes the locked testbench).
 
+Spare cells, ties and design rules
+----------------------------------
+
+Release 1.3 puts spare cells in the base layers for later fixes in metal only, pays for them with area recovered from the cells that do least, and gives the constraints the design rules that the block is closed to. The measurements below are run area-1 in runs/ (``flow/area_report.tcl`` on release 1.2's routed database, from release-5, with the slow corner's extracted parasitics).
+
+Release 1.2's standard-cell area by kind, 728,728 um2 in all:
+
+==============  ======  ===========  ==============================================================
+Kind            Cells   Area (um2)   Note
+==============  ======  ===========  ==============================================================
+logic           37,306  336,477      synthesized gates; 106 of them (and flops) sized up since
+                                     synthesis, +316 um2 in all
+flops            4,676  297,059      scan flops
+clock gates         62    1,912
+clock tree         798   13,272      trunk, tap drivers, roots, middles, leaves
+clock balance      139    1,261      buf_2 delay stages below the gates
+port buffers        77      798
+repair           4,287   34,608      2,926 from timing-driven placement, 1,003 fanout, 196
+                                     rebuffer, 130 wire, 13 RAM pin buffers, 19 slew and cap
+hold                28      457
+ties             4,951   35,932      one for each constant pin
+diodes           1,277    6,951      1,154 at RAM inputs, the rest from antenna repair
+==============  ======  ===========  ==============================================================
+
+Design rules
+~~~~~~~~~~~~
+
+No SDC set a transition or capacitance limit, so the library's defaults applied: 2.507 ns and 0.3 pF at the slow corner for size-1 cells. Every SDC of both modes and both grades, and so the hand-off constraints, now holds:
+
+- Data: ``set_max_transition 1.0`` on the design, 15% of the 150 MHz grade's period. Release 1.2 has 73 nets over it at the slow corner (48 driven by logic, 15 by flops, 10 by repair buffers), up to 1.90 ns; among them the 150 MHz grade's worst path, whose sg13g2_nand2_1 drives 0.154 pF at 1.43 ns.
+- Clock: ``set_max_transition -clock_path 0.25`` on both clocks. The clock tree sizes each buffer for about 0.1 ns at the typical corner, with 0.15 ns as its limit at a register's clock pin there (section Clock tree); at the slow corner its worst clock pin in release 1.2 reads 0.217 ns (a RAM clock pin of clk_fab). An SDC limit holds at every corner, so the bar is the tree's slow-corner figure rounded up to 0.25 ns, which no clock net of release 1.2 breaks, and no clock net is changed for it.
+- Capacitance: the library's limits stay (0.3 pF for size-1 outputs, up to 4.8 pF for size 16), and the fanout limit of 8. At the slow corner, with 0.33 ns at the input, every output of the library reaches 1.0 ns of transition at no more than 53% of its capacitance limit (sg13g2_nand2_1 at 0.109 pF, inv_1 and buf_1 at 0.16 pF, buf_16 at 2.5 pF, all against limits of 0.3 to 4.8 pF; ``flow/transition_loads.py``). The transition rule therefore binds first on every driving cell, and a tighter capacitance limit would add nothing to it. Tie cells have no timing arc and drive at most 8 pins within 160 um.
+
+Every repair stage repairs to these rules, since they stand in the SDC that it reads: repair_design at placement and at global routing, and the ECO's repair_design with its margins. The final stage lists every pin over a limit at each of its corners (``final_electrical_slow.rpt`` and ``final_electrical_fast.rpt``), and the command's electrical check judges the rules at all three corners of both grades.
+
+Tie cells
+~~~~~~~~~
+
+The 4,951 tie cells hold 4,177 flop reset pins (every flop of the kit has one, and flops without a reset hold it high), 4 flop data pins, and 770 RAM pins (732 low: BIST inputs, byte masks and data of unused ports; 38 high: write masks and the delay selects), each RAM pin with its antenna diode beside it.
+
+The library's default fanout limit of 8 holds for a tie cell's output too, and the command's electrical check holds the library's fanout limit. A tie cell can therefore serve at most 8 pins, and the 4,181 flop pins alone need at least 523 tie cells. The issue's target of at most 500 tie cells cannot be met within that limit; the flow takes the fewest that the limit allows for pins near each other. Tie cells are still placed one per pin before global placement, so that the placer puts each beside its pin; after placement ``flow/ties.tcl`` replaces them all by one tie cell for each group that ``flow/tie_groups.py`` forms, at the group's median:
+
+- a group holds at most 8 cell pins, all within 80 um (Manhattan) of its first pin, so within 160 um of its tie cell;
+- or at most 7 RAM pins within 25 um, which leaves the eighth load for the one antenna diode that the global route stage puts beside them (a diode within 50 um protects every pin of its net there);
+- groups are formed from the west, the nearest free pins first, so that the result depends only on the placement.
+
+Expected: about 700 tie cells for the design's pins and about 170 for the spares' inputs (below), against 4,951, about 29,000 um2 less, and about 600 fewer RAM diodes (about 3,300 um2), since up to 7 RAM pins share one. The trial build of this flow (run spare-1 in runs/) gave 696 and 168 tie cells, 491 of the 563 tie-high cells at the full 8 pins, the farthest pin 99 um from its tie, and 602 diodes at global routing against 1,223.
+
+Spare cells
+~~~~~~~~~~~
+
+The fixes that this block is likely to need in metal only are those of its control logic: a condition that must be inverted or gated by another (a band enable, a valid or a flag), a term that a compare missed (the rank network's compare, the level's threshold, an A-scan length), a select between two values, and a register stage on a late or early signal. Each cluster holds, for these:
+
+=================  =====  ==========  ===========================================================
+Cell               Count  Area (um2)  For
+=================  =====  ==========  ===========================================================
+sg13g2_sdfrbpq_1   2      127.0       a register stage, or a held flag
+sg13g2_mux2_1      1      18.1        a select
+sg13g2_nand2_1     2      14.5        gating a condition, with an inverter an AND
+sg13g2_nor2_1      2      14.5        gating a condition, with an inverter an OR
+sg13g2_inv_1       2      10.9        an inverted condition
+sg13g2_a21oi_1     1      9.1         a term added to a condition (AND-OR)
+sg13g2_o21ai_1     1      9.1         a term added to a condition (OR-AND)
+sg13g2_xor2_1      1      14.5        a missed bit of a compare, or a polarity
+=================  =====  ==========  ===========================================================
+
+Each cluster is 12 cells and 217.7 um2. The clusters stand on a grid of 3 rows and 14 columns over the core, 218 um apart along the strip and 255 um across it; a point inside a macro or its halo moves out to the nearest free edge, and a cluster is added wherever a placed cell would still lie more than 180 um from every cluster. That is 42 clusters, 504 cells and 9,145 um2 (10,364 um2 with their 168 tie cells), 1.3% of the standard-cell area, within the 1% to 2% asked, and every standard cell within 200 um of a cluster, measured from the cell's centre to the nearest spare cell by ``tests/spares/check_spares.py`` on the final layout.
+
+Spares go in after global placement, after the scan chains are stitched and before the ties are shared, and are legalized with the rest. Every input is tied low through the shared tie cells, every output is left unconnected, and the place stage then marks each spare dont_touch, so that no later repair sizes, moves to another net or removes it. Tied low, the gates' outputs are constant and draw only leakage.
+
+The spare flop is sg13g2_sdfrbpq_1, the block's own scan flop. Its D, SCD, SCE, CLK and RESET_B are all tied low: it is held in reset, with Q low and no clock, off the clock tree and off the scan chains. A fix that uses one clocks it by joining its CLK pin to a clock net of the tree near the cluster that has room under the fanout limit of 8 (a middle with fewer than 8 leaves, or a leaf with fewer than 8 registers), and its RESET_B to the domain's reset or to a shared tie-high cell; the fix's own sign-off then times it, and hold at it is repaired with spare gates as delay if needed. For scan, a used spare flop either stays off the chains, so that its state is neither loaded nor read by scan and the faults in its cone are tested only through the chains around it; or it is put into a chain in metal too, its SCD from the previous flop's Q, its Q to the next flop's SCD and its SCE on scan_en, which makes that chain one flop longer and changes scan-sim's expected length.
+
+Area
+~~~~
+
+The issue asks for at most 700,000 um2 of standard cells without the spares. The sources:
+
+- tie cells: 4,951 to about 700 for the design's pins, about 30,800 um2 (run area-1's tie table); the tie cells that hold only spare inputs are counted with the spares;
+- RAM diodes on tie nets: one for up to 7 pins, about 3,300 um2;
+- the design rules add buffers and sizes to about 70 nets after routing, and timing-driven placement, whose own repair now works to 1.0 ns, keeps about 270 more buffers (2,000 um2);
+- sizing by the repairs is only +316 um2 on release 1.2 (106 cells, area-1), hold buffers 457 um2 and balance stages 1,261 um2, and each of them earns its place: the hold buffers hold the fast corner's hold, and the balance keeps clk_core's spread to 0.35 ns. They stay.
+
+Expected: about 697,000 um2 without the spares and their tie cells, and about 707,000 with them. The trial build read 695,215 um2 without them at global routing, and release 1.2 grew by 1,644 um2 from there to the end of the hold stage.
+
+Timing
+~~~~~~
+
+The ECO repairs setup on the extracted wires with a margin of 0.18 ns, the 150 MHz grade's target of +0.15 ns at the slow corner and 0.03 ns for the hold stage and the final extraction (0.03 before). Spares and shared ties change placement only a little: the trial placement of this flow read -0.686 ns at 150 MHz on placement's estimate before the tree, against -0.682 ns for release 1.2.
+
 Test
 ----
 
