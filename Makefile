@@ -62,7 +62,7 @@ $(stamps)/pdn.md5: $(stamps)/scan.md5 flow/setup.tcl flow/pdn.tcl constraints/ss
 	$(content_stamp)
 
 $(stamps)/place.md5: $(stamps)/pdn.md5 flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/mirror.tcl \
-  flow/layout_image.py constraints/ssp_150_func.sdc FORCE
+  flow/spares.tcl flow/ties.tcl flow/tie_groups.py flow/layout_image.py constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 
 $(stamps)/cts.md5: $(stamps)/place.md5 flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/ssp_150_func.sdc FORCE
@@ -199,6 +199,8 @@ signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
 	$(MAKE) --no-print-directory antenna-strict-fault || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory view-check-fault || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
+	$(MAKE) --no-print-directory spares-fault || status=1; \
 	$(MAKE) --no-print-directory formal-fault || status=1; \
 	wait $$strict || status=1; \
 	tail -n 5 $(build_root)/logs/antenna-strict.log; \

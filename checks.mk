@@ -6,7 +6,7 @@ signoff_out := $(BUILD)/signoff
 .PHONY: ci model-check bench xcheck early
 
 # what every landing runs
-ci: model-check xcheck antenna-strict-fault place check-floorplan early bench
+ci: model-check xcheck antenna-strict-fault place check-floorplan spares-placed spares-fault early bench
 
 # reference model and the cases it generates
 model-check:
@@ -115,3 +115,40 @@ drc-extra: $(STRICT_GDS)
 	signoff run $(BUILD)/drc-extra/ssp.toml -D gds=$(STRICT_GDS) --only drc -j $(drc_extra_jobs) --out $(BUILD)/drc-extra/signoff
 include views.mk
 include formal.mk
+
+# spare cells
+# every standard cell but fill within 200 um of a spare, spares 1% to 2% of the
+# area; CI checks the placed layout, make signoff the final one. The fault copy
+# drops clusters 20 and 21 from the middle row, which leaves cells beyond reach.
+spare_lefs := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach ram,$(rams),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(ram).lef)
+SPARES_DEF ?= $(stage_dir)/final.def
+
+.PHONY: spares spares-placed spares-fault spare-table area-report
+
+spares: $(SPARES_DEF)
+	python3 tests/spares/check_spares.py $(SPARES_DEF) $(spare_lefs)
+
+spares-placed: $(stage_dir)/placed.odb
+	python3 tests/spares/check_spares.py $(stage_dir)/placed.def $(spare_lefs)
+
+spares-fault: $(stage_dir)/placed.odb
+	mkdir -p $(BUILD)/spares-fault
+	awk '!/^ *- spare_2[01]_/' $(stage_dir)/placed.def > $(BUILD)/spares-fault/placed.def
+	if python3 tests/spares/check_spares.py $(BUILD)/spares-fault/placed.def $(spare_lefs) \
+	  > $(BUILD)/spares-fault/check.log 2>&1; then \
+	  cat $(BUILD)/spares-fault/check.log; echo "FAIL spare check passed a layout without clusters 20 and 21"; exit 1; \
+	else \
+	  cat $(BUILD)/spares-fault/check.log; \
+	  grep -q "^FAIL [0-9]* cells lie more than 200 um from every spare cell" $(BUILD)/spares-fault/check.log; \
+	fi
+
+# the committed table of the spares, from the final database
+spare-table: $(stage_dir)/final.odb
+	SPARE_TABLE=$(abspath doc/spares.rst) $(openroad) flow/spare_table.tcl
+
+# cell area by kind, ties by pin and nets over the design rules
+area-report: $(stage_dir)/final.odb
+	mkdir -p $(BUILD)/area
+	AREA_DB=$(stage_dir)/final.odb AREA_BASE=$(stage_dir)/scan.odb AREA_SPEF=$(stage_dir)/final_slow.spef \
+	  AREA_RULES="1.0 0.25 0" AREA_OUT=$(BUILD)/area/area.txt $(openroad) flow/area_report.tcl

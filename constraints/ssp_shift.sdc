@@ -26,6 +26,16 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# design rules
+# the block is closed to these and the SoC receives them with it (plan,
+# section Spare cells, ties and design rules): at most 1.0 ns of transition on
+# any net, 15% of the 150 MHz grade's period, and at most 0.25 ns on the
+# clock network, the most that the clock tree's sizing gives at the slow
+# corner rounded up; capacitance and fanout keep the library's limits, since
+# the transition rule binds every driving cell first
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # mean clock arrival for the port budgets
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk_core]

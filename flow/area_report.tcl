@@ -50,7 +50,20 @@ proc kind_of {inst} {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} { return macro }
   if {[regexp {fill|decap} $master]} { return fill }
-  if {[regexp {^sg13g2_tie(hi|lo)$} $master]} { return tie }
+  if {[regexp {^sg13g2_tie(hi|lo)$} $master]} {
+    # a tie cell that holds only spare inputs belongs to the spares
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isOutputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+            return tie
+          }
+        }
+        return spare_tie
+      }
+    }
+    return tie
+  }
   if {$master eq "sg13g2_antennanp"} { return diode }
   if {[string match spare_* $name]} { return spare }
   if {[regexp {lgcp} $master]} { return clock_gate }
@@ -98,7 +111,7 @@ say ""
 say "cell area by kind"
 set cell_total 0.0
 set cell_count 0
-foreach kind {logic flop clock_gate clock_tree clock_balance port_buffer ram_buffer repair hold tie diode spare fill macro} {
+foreach kind {logic flop clock_gate clock_tree clock_balance port_buffer ram_buffer repair hold tie diode spare spare_tie fill macro} {
   set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
   set area [expr {[dict exists $areas $kind] ? [dict get $areas $kind] : 0.0}]
   say [format "  %-14s %7d cells %12.1f um2" $kind $count $area]
@@ -108,8 +121,13 @@ foreach kind {logic flop clock_gate clock_tree clock_balance port_buffer ram_buf
   }
 }
 say [format "  %-14s %7d cells %12.1f um2 (standard cells without fill)" total $cell_count $cell_total]
-set spare_area [expr {[dict exists $areas spare] ? [dict get $areas spare] : 0.0}]
-say [format "  %-14s %7s       %12.1f um2" "without spares" "" [expr {$cell_total - $spare_area}]]
+set spare_area 0.0
+foreach kind {spare spare_tie} {
+  if {[dict exists $areas $kind]} {
+    set spare_area [expr {$spare_area + [dict get $areas $kind]}]
+  }
+}
+say [format "  %-14s %7s       %12.1f um2 (spare cells and the tie cells that hold only their inputs taken out)" "without spares" "" [expr {$cell_total - $spare_area}]]
 set prefixes {}
 foreach inst [$block getInsts] {
   if {[kind_of $inst] eq "repair"} {

@@ -35,8 +35,10 @@ global_route -start_incremental
 source $flow_dir/ram_diodes.tcl
 protect_ram_inputs eco_ram_diode 80.0
 repair_design -cap_margin 40 -slew_margin 20 -verbose
-# a small margin, for the hold stage's buffers and the final extraction
-repair_timing -setup -setup_margin 0.03 -verbose
+# a margin of 0.18 ns: the 150 MHz grade's target of +0.15 ns at the slow
+# corner (plan, section Spare cells, ties and design rules), and 0.03 ns for
+# the hold stage's buffers and the final extraction
+repair_timing -setup -setup_margin 0.18 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 

@@ -8,7 +8,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # tie cells
-# each constant input gets a tie cell of its own next to it
+# each constant input gets a tie cell of its own next to it for global
+# placement, which then places it beside its pin; after placement the tie
+# pass below shares them
 repair_tie_fanout -separation 2.0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 2.0 [get_lib_pins */sg13g2_tiehi/L_HI]
 
@@ -17,6 +19,13 @@ global_placement -density 0.55 -timing_driven
 
 # scan chains
 source $flow_dir/scan_stitch.tcl
+
+# spare cells, then one tie cell for each group of nearby constant pins
+# (plan, section Spare cells, ties and design rules)
+source $flow_dir/spares.tcl
+source $flow_dir/ties.tcl
+add_spare_cells
+share_tie_cells
 
 # port buffers and electrical repair
 # every port that switches gets a buffer of its own. The scan controls are
@@ -45,6 +54,7 @@ detailed_placement
 source $flow_dir/mirror.tcl
 mirror_cells
 check_placement -verbose
+protect_spare_cells
 
 # timing
 estimate_parasitics -placement
