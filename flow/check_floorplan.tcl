@@ -430,12 +430,29 @@ proc follow_buffers {net} {
   return $found
 }
 
+# spare flops stay off the chains, with their scan and clock pins tied low
 set scan_flops {}
+set spare_flops 0
+set spare_untied 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    dict set scan_flops [$inst getName] 0
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    foreach pin {SCD SCE CLK D} {
+      set net [[$inst findITerm $pin] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ne "sg13g2_tielo"} {
+        incr spare_untied
+      }
+    }
+    continue
+  }
+  dict set scan_flops [$inst getName] 0
 }
+verdict [expr {$spare_flops > 0 && $spare_untied == 0}] \
+  "spare flops off the chains: $spare_flops, with $spare_untied of their SCD, SCE, CLK and D pins not on a tie-low cell"
 set chain_counts {clk_core 0 clk_fab 0}
 set chain_errors 0
 foreach {pattern clock} {scan_core_in* clk_core scan_fab_in* clk_fab} {
