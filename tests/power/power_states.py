@@ -111,6 +111,7 @@ def main():
     power = {}
     macro = {}
     clock = {}
+    leakage = {}
     problems = []
     for state in STATES:
         folder = args.out / state
@@ -130,7 +131,8 @@ def main():
         if status != "pass":
             problems.append(f"{state}: power check {status or 'absent'} in {report}")
             continue
-        for name, table in (("power_mw", power), ("macro_power_mw", macro), ("clock_power_mw", clock)):
+        for name, table in (("power_mw", power), ("macro_power_mw", macro), ("clock_power_mw", clock),
+                            ("leakage_power_mw", leakage)):
             value = figures.get(name)
             if isinstance(value, (int, float)):
                 table[state] = float(value)
@@ -140,16 +142,17 @@ def main():
     # table
     full = power.get("workload")
     full_cell = full - macro["workload"] if full is not None and "workload" in macro else None
-    print(f"{'state':<10}{'total mW':>10}{'macro mW':>10}{'cells mW':>10}{'clock mW':>10}{'total %':>9}{'cells %':>9}")
+    print(f"{'state':<10}{'total mW':>10}{'macro mW':>10}{'cells mW':>10}{'clock mW':>10}{'leak uW':>10}"
+          f"{'total %':>9}{'cells %':>9}")
     for state in STATES:
-        if state not in power or state not in macro or state not in clock:
-            print(f"{state:<10}{'-':>10}{'-':>10}{'-':>10}{'-':>10}{'-':>9}{'-':>9}")
+        if state not in power or state not in macro or state not in clock or state not in leakage:
+            print(f"{state:<10}{'-':>10}{'-':>10}{'-':>10}{'-':>10}{'-':>10}{'-':>9}{'-':>9}")
             continue
         cell = power[state] - macro[state]
         total_share = f"{100 * power[state] / full:.1f}" if full else "-"
         cell_share = f"{100 * cell / full_cell:.1f}" if full_cell else "-"
         print(f"{state:<10}{power[state]:>10.3f}{macro[state]:>10.3f}{cell:>10.3f}{clock[state]:>10.3f}"
-              f"{total_share:>9}{cell_share:>9}")
+              f"{1000 * leakage[state]:>10.2f}{total_share:>9}{cell_share:>9}")
 
     # breakdown
     # flip-flops are the scan flops, the clock tree is the tree's buffers
