@@ -34,7 +34,12 @@ remove_fillers
 global_route -start_incremental
 source $flow_dir/ram_diodes.tcl
 protect_ram_inputs eco_ram_diode 80.0
+# the scan controls are freed for it, since case analysis would pass their
+# trees over as constant; one buffer of the scan_en tree drove 0.29 ns over
+# the 1.0 ns transition rule at the slow corner with them held
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -cap_margin 40 -slew_margin 20 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # a margin of 0.18 ns: the 150 MHz grade's target of +0.15 ns at the slow
 # corner (plan, section Spare cells, ties and design rules), and 0.03 ns for
 # the hold stage's buffers and the final extraction
