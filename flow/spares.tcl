@@ -183,7 +183,11 @@ proc add_spare_cells {} {
 }
 
 # after legalization: nothing later may change a spare
+# global_connect passes over dont_touch cells, so the spares are joined to the
+# supplies first; without it the command's grid check found 1,008 of their
+# supply pins on no net
 proc protect_spare_cells {} {
+  global_connect
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] && ![regexp {_tie_[0-9]+$} [$inst getName]]} {
