@@ -27,6 +27,9 @@ drc-extra-6    the command's drc with the kit's extra rules on signoff-8's GDS, 
 ci-665e7f5     ``bash .ci/run`` in a fresh clone of 665e7f5 (the record of signoff-8)      passed (exit 0)
                with an empty HOME and build folder, ``NUM_CORES=3``, beside release-6,
                in 12 min 36 s
+ci-ec91623     ``bash .ci/run`` in a fresh clone of ec91623 (release 1.3) with an empty    passed (exit 0)
+               HOME and build folder, default ``NUM_CORES=8``, alone on the machine, in
+               8 min 36 s
 ci-ad05a68-2   the same on release 1.2 (ad05a68), ``NUM_CORES=3``, in 11 min 52 s          passed (exit 0)
 ci-b8f387c-3   the same on release 1.1 (b8f387c), in 10 min 36 s; a first attempt was      passed (exit 0)
                stopped by hand 7 min in, when its sign-off processes were killed with
