@@ -4,7 +4,7 @@ Hwamei-SSP is the split-spectrum grain-noise suppressor of a portable ultrasonic
 
 ![routed layout](runs/routed.png)
 
-Routed layout of release 1.3 (run signoff-8): the five RAMs at the edges, the logic between them, and 42 clusters of spare cells spread along the strip.
+Routed layout of release 1.3 (run signoff-8): the five RAMs at the edges and the logic between them. The 42 spare clusters are too small to pick out at this scale; their places are in doc/spares.rst.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ The specification first planned about 32,000 cells at B = 16. Trial synthesis ga
 
 ## Status
 
-Release 1.3 adds spare cells for later fixes in metal only, shares the tie cells among nearby pins, and puts the design rules that the block is closed to in every constraint file (implementation plan, section Spare cells, ties and design rules). The RTL, the testbench, the synthesized netlist and both grades' limits are those of release 1.2. The dev build of the flow of commit 4e6dda0 gave SIGNOFF PASS ssp (31 checks) and SIGNOFF PASS ssp_150 (30 checks) with `signoff run --record`, and passed every check of the project's own (run signoff-8, runs/release-1.3.rst). A fresh clone of 665e7f5, the commit of that record, then ran `make release` once with an empty build folder, to SIGNOFF PASS ssp (32 checks) and SIGNOFF PASS ssp_150 (31 checks) from `signoff run --release`, and passed every own check (run release-6). Its build equals signoff-8's in all 18 stage files and views, GDS included. The kit's extra DRC rules ran with `make drc-extra` on signoff-8's GDS, which equals release-6's (run drc-extra-6). **Release 1.3 is the commit that brings this README**, which differs from 665e7f5 only in documents and run records.
+Release 1.3 adds spare cells for later fixes in metal only, shares the tie cells among nearby pins, and puts the design rules that the block is closed to in every constraint file (implementation plan, section Spare cells, ties and design rules). The RTL, the testbench, the synthesized netlist and both grades' limits are those of release 1.2. The dev build of the flow of commit 4e6dda0 gave SIGNOFF PASS ssp (31 checks) and SIGNOFF PASS ssp_150 (30 checks) with `signoff run --record`, and passed every check of the project's own (run signoff-8, runs/release-1.3.rst). A fresh clone of 665e7f5, the commit of that record, then ran `make release` once with an empty build folder, to SIGNOFF PASS ssp (32 checks) and SIGNOFF PASS ssp_150 (31 checks) from `signoff run --release`, and passed every own check (run release-6). Its build equals signoff-8's in all 18 stage files and views, GDS included. The kit's extra DRC rules ran with `make drc-extra` on signoff-8's GDS, which equals release-6's (run drc-extra-6). **Release 1.3 is commit ec91623**, which differs from 665e7f5 only in documents and run records; the commits after it change only run records and this README's wording.
 
 Release 1.3 meets every target of the table but one: it has 864 tie cells against the issue's 500. A tie cell can drive only 8 pins under the library's fanout limit, which the command's electrical check holds, and the 4,181 flop pins that need a constant alone take 523. `signoff/pending` is empty.
 
