@@ -142,12 +142,14 @@ Host words
 Bits     Field
 =======  ==================================================================
 15:0     result value (normalized, 12 fraction bits)
-27:16    output index: n - 1 modulo 4096, the period's number in its A-scan
+27:16    output index: min(n - 1, 4095), the period's number in its A-scan
 28       saturation
 29       polarity-zero
 30       drop: words were lost ahead of this one
 31       last: the period closed by the sample with fe_tlast (equals host_tlast)
 =======  ==================================================================
+
+The output index stops at 4095: every word of an A-scan from its 4097th period on carries 4095, and the next A-scan starts again at 0. Up to release 1.3 the index was n - 1 modulo 4096 and wrapped to 0 after 4096 periods.
 
 Words reach the host in period order, one for each period, unless they are dropped. At one sample every eight cycles a word is written into the crossing buffer every 4B cycles of clk_core.
 
