@@ -20,11 +20,18 @@ export BUILD_DIR := $(stage_dir)
 export SYNTH_ODB := $(synth_results)/1_synth.odb
 
 rtl_files := $(sort $(wildcard rtl/*.sv))
+
+# release 1.4
+# rtl/ stays as released in 1.3, so that make rebuilds the base layout from it.
+# The change is the patch in eco/, applied to a copy in the build folder.
+patch_rtl := $(build_root)/eco/rtl
+patch_rtl_files := $(addprefix $(patch_rtl)/,$(notdir $(rtl_files)))
 orfs := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(orfs_work) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 openroad := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: synth floorplan scan pdn place cts global-route route final gds views eco hold signoff release check-floorplan FORCE
+.PHONY: patched-rtl
 
 synth: $(SYNTH_ODB)
 floorplan: $(stage_dir)/floorplan.odb
@@ -96,6 +103,18 @@ $(stamps)/hold.md5: $(stamps)/eco.md5 flow/setup.tcl flow/corners.tcl flow/extra
 $(stamps)/eco.md5: $(stamps)/route.md5 flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/ram_diodes.tcl \
   constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
+
+# patched RTL
+patched-rtl: $(patch_rtl)/applied
+
+$(patch_rtl)/applied: $(sort $(wildcard rtl/*.sv)) eco/index_stop.patch
+	rm -rf $(patch_rtl)
+	mkdir -p $(patch_rtl)
+	cp rtl/*.sv $(patch_rtl)/
+	patch -s -d $(build_root)/eco -p1 < eco/index_stop.patch
+	touch $@
+
+$(patch_rtl_files): $(patch_rtl)/applied
 
 # synthesis
 $(SYNTH_ODB): $(stamps)/synth.md5

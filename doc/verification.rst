@@ -156,13 +156,21 @@ lengths         a constant envelope, A-scans of 1,001 samples and of 1 to 63 sam
                 engine), and one A-scan after three different predecessors. On the full-scale page,
                 each band alone for 140 periods, so its level sum passes 2^21, and all bands for 270
                 periods, so the sum reaches 2^22
+lengths_long    the lengths run line for line, then an A-scan of 24,604 samples (4,100 periods and
+                4 samples) at rank 5, whose output index reaches 4095 at period 4096 and stays there
+                to its last word, then a 40-period A-scan with bands 0 to 3 alone, whose index starts
+                again at 0
 ==============  ====================================================================================
+
+The sign-off command takes at most 12 runs, and the list had 12 before release 1.4. lengths_long therefore takes the place of lengths in the list. It repeats the lengths run's stimulus and expected words exactly (the generator builds it from lengths with lengths' own seed), so every word of lengths is still checked. The files of lengths stay in tests/cases, and the generator still writes them byte for byte.
+
+In the short A-scan of lengths_long only bands 0 to 3 are enabled, so that each word takes its index from the slot of group 0, which the rank network reads one cycle after the period is loaded. With all bands enabled the index is read from the slot of group 2, 32 cycles later, and a stop flag that fell one update late would not show. A hand-made mutant of the RTL that clears the flag from the current result_first instead of its next value passed the first version of the case and fails this one at word 6,668.
 
 The sweeps move the reset in steps of 8 ns across a 384 ns output period. A step is shorter than a clk_fab cycle, so some reset lands in every clk_fab cycle of the next word's transfer between the clocks. Most resets are held for the minimum of 40 ns, and a few for 41 ns to 300 ns.
 
 The A-scan lengths of the lengths run are 1, 2, 3 and 5 (fewer than B/2), 6 and 12 (whole periods), 7 and 13 (one sample more), and 8, 11, 17, 23, 31, 32, 33, 63 and 1,001, which are not a multiple of 6. Further A-scans of 1 to 12 samples run under the polarity rule with bands 4 to 7, and with bands 0 to 3 and 8 to 11.
 
-The workload prints ``FIGURE bands 12``, ``FIGURE cycles_per_output`` (clk_core cycles per host word from word 32 to word 280 of the first A-scan, 4B = 48 at the stated rate) and ``FIGURE sample_stall_cycles``. The workload, idle, lower and even runs print ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` around their steady state, so that power can be taken from that window's activity (full load, idle and the two partial loads of finding DR-9). On the current RTL the workload gives 48.000 cycles per output and no stall cycle, and the twelve runs together take about 5 s with Verilator.
+The workload prints ``FIGURE bands 12``, ``FIGURE cycles_per_output`` (clk_core cycles per host word from word 32 to word 280 of the first A-scan, 4B = 48 at the stated rate) and ``FIGURE sample_stall_cycles``. The workload, idle, lower and even runs print ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` around their steady state, so that power can be taken from that window's activity (full load, idle and the two partial loads of finding DR-9). On the current RTL the workload gives 48.000 cycles per output and no stall cycle. With lengths_long (329,780 clk_core cycles, 2.638 ms of the 3 ms limit) the twelve runs take 14.3 s in the command's bench check at -j 4, 8.8 s of it in simulation.
 
 Design review findings
 ----------------------
@@ -203,7 +211,7 @@ The unit clock gates of commit aef5a53 changed the RTL, so the draw changed with
 Proofs
 ~~~~~~
 
-Each proof builds its model from the RTL at run time. ``tests/formal/instrument.py`` copies ``rtl/`` into the build folder and pastes the proof's snippet into the module that holds the mutation. For mutant 112 it writes a mutant copy of the sequencer instead, made by the text changes in ``tests/formal/m112.mutant``. The RTL itself is never changed. Clock gates become clock enables (``formalff -declockgate``), and asynchronous resets are modelled as synchronous ones (``async2sync``). This is exact here because the core reset comes from its synchronizer and so lasts whole clock cycles. scan_en and scan_mode are held low in every proof.
+Each proof builds its model from the RTL at run time. ``tests/formal/instrument.py`` copies the released RTL into the build folder (from release 1.4 on the patched copy that make writes, passed as ``RTL_DIR``) and pastes the proof's snippet into the module that holds the mutation. For mutant 112 it writes a mutant copy of the sequencer instead, made by the text changes in ``tests/formal/m112.mutant``. The RTL itself is never changed. Clock gates become clock enables (``formalff -declockgate``), and asynchronous resets are modelled as synchronous ones (``async2sync``). This is exact here because the core reset comes from its synchronizer and so lasts whole clock cycles. scan_en and scan_mode are held low in every proof.
 
 The proofs of mutants 32, 91, 92, 97 and 99 keep the mutated register or net beside the original, updated by the mutant's rule, and assert that the two agree in every cycle in which a reader samples it. The mutant differs from the RTL nowhere else, so its ports then follow the RTL's in every cycle. For mutant 99 the proof goes on to the running level and compares a level unit fed with the mutant's result_valid against one fed with the RTL's, at all outputs and RAM pins. The proof of mutant 112 compares the RTL sequencer with the mutant sequencer directly. Every proof starts in reset from an arbitrary state, and a cover task shows that the checked cycle is reached under the rules.
 
@@ -336,7 +344,7 @@ Not covered
 -----------
 
 - Scan mode in this testbench, and the reset lengths at the scan shift rate. scan_en and scan_mode are held low here, and scan shift is checked on the netlist by the scan shift test above.
-- The output index wrap after 4096 periods. The longest A-scan has 867 periods, and the model implements the wrap.
+- An A-scan of more than 4,100 periods, and a core reset during one. The run limit of the locked testbench (3 ms) leaves room for one A-scan of about 4,100 periods after the lengths run. A core reset clears the stop flag, and the first period of any later A-scan clears it again.
 - Whether a write to bands 12 to 15 is stored anywhere inside the design. Only its absence from bands 0 to 11 can be seen at the ports, and that is checked.
 - A sample inside an open configuration packet. The specification defines it, but the model rejects such a stream and no run sends one.
 - The cycle on which a configuration word is released after an A-scan drains. Only the result is checked.

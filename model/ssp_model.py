@@ -13,7 +13,7 @@ PERIOD_CYCLES = 4 * BANDS
 SAMPLE_SPACING = 8
 LEVEL_DEPTH = 256
 ADDRESSES = 2048
-INDEX_MASK = 0xFFF
+LAST_INDEX = 4095
 
 RULE_RANK = 0
 RULE_POLARITY = 1
@@ -208,7 +208,7 @@ class Core:
             normalized[band], saturated[band] = normalize(value, self.sums[band], fill)
         result, saturation, polarity_zero = select(normalized, saturated, in_phase, self.active.enables,
                                                    self.active.rule, self.active.rank)
-        word = result | ((self.period - 1) & INDEX_MASK) << 16 | saturation << 28 | polarity_zero << 29
+        word = result | min(self.period - 1, LAST_INDEX) << 16 | saturation << 28 | polarity_zero << 29
         if self.drop:
             word |= DROP_BIT
         if last:
@@ -959,6 +959,30 @@ def case_lengths(generator, coefficient_pages):
     return case
 
 
+def case_lengths_long(generator, coefficient_pages):
+    # lengths first, from its own seed, so every one of its words is still checked
+    case = case_lengths(random.Random(1000 + CASES.index(case_lengths)), coefficient_pages)
+    case.name = "lengths_long"
+
+    # output index stops at 4095 from the 4097th period on
+    case.header(0, RULE_RANK, 5, ALL_BANDS)
+    first = len(case.expected)
+    case.scan(a_scan(generator, 4100 * PERIOD_SAMPLES + 4, flaw=(19000, 1500.0)))
+    indices = [word >> 16 & 0xFFF for word in case.expected[first:]]
+    assert len(indices) == 4101
+    assert indices == [min(period, LAST_INDEX) for period in range(len(indices))]
+
+    # next A-scan counts from 0 again
+    # bands 0 to 3 alone, so that each word takes its index from the group 0 slot; that slot is
+    # taken one cycle after the first period loads, where a late clear of the stop would show
+    case.header(0, RULE_RANK, 2, 0x00F)
+    first = len(case.expected)
+    case.scan(a_scan(generator, 40 * PERIOD_SAMPLES, flaw=(150, 1300.0)))
+    assert [word >> 16 & 0xFFF for word in case.expected[first:]] == list(range(40))
+    case.wait()
+    return case
+
+
 CASES = [
     case_workload,
     case_idle,
@@ -972,6 +996,7 @@ CASES = [
     case_resets_fab,
     case_resets_both,
     case_lengths,
+    case_lengths_long,
 ]
 
 
@@ -1032,6 +1057,16 @@ def selftest():
     check("constant envelope count", len(words), 400)
     check("first word", words[0], 0x4000_0000 | 4096)
     check("last word", words[-1], 0x8000_0000 | 399 << 16 | 4096)
+
+    # index stops at 4095 and starts again at 0 in the next scan
+    length = 4098 * PERIOD_SAMPLES + 2
+    words = run_stream([(value, 0, position == length - 1) for position, value in enumerate(constant_scan(length, 1000))]
+                       + [(value, 0, position == 11) for position, value in enumerate(constant_scan(12, 1000))], core)
+    check("long scan count", len(words), 4099 + 2)
+    check("index 4094", words[4094] >> 16 & 0xFFF, 4094)
+    check("index of period 4097", words[4096] >> 16 & 0xFFF, 4095)
+    check("long scan last word", words[4098] >> 16, 0x8000 | 4095)
+    check("next scan first index", [word >> 16 & 0xFFF for word in words[4099:]], [0, 1])
 
     check("ties rank 0", select([5, 5, 3], [0, 0, 0], [1, 1, 1], 0b111, RULE_RANK, 0), (3, 0, 0))
     check("ties rank 2", select([5, 5, 3], [0, 0, 0], [1, 1, 1], 0b111, RULE_RANK, 2), (5, 0, 0))

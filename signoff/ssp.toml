@@ -1,5 +1,5 @@
 include = "signoff/ssp.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
 [vars]
 load = "workload"

@@ -4,7 +4,7 @@
 # project's faults are planted by that configuration, on the same build.
 include = "signoff/ssp_150.limits.toml"
 name = "ssp_150"
-design = "design.json"
+design = "eco/design.json"
 
 [vars]
 load = "workload"

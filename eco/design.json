@@ -1,0 +1,95 @@
+{
+ "top": "ssp",
+ "files": [
+  "build/eco/rtl/ssp.sv",
+  "build/eco/rtl/ssp_back.sv",
+  "build/eco/rtl/ssp_clock_gate.sv",
+  "build/eco/rtl/ssp_coef_ram.sv",
+  "build/eco/rtl/ssp_envelope.sv",
+  "build/eco/rtl/ssp_fe_if.sv",
+  "build/eco/rtl/ssp_history.sv",
+  "build/eco/rtl/ssp_host_if.sv",
+  "build/eco/rtl/ssp_level.sv",
+  "build/eco/rtl/ssp_level_ram.sv",
+  "build/eco/rtl/ssp_mac_lane.sv",
+  "build/eco/rtl/ssp_normalizer.sv",
+  "build/eco/rtl/ssp_out_fifo.sv",
+  "build/eco/rtl/ssp_out_ram.sv",
+  "build/eco/rtl/ssp_rank.sv",
+  "build/eco/rtl/ssp_reset_sync.sv",
+  "build/eco/rtl/ssp_sequencer.sv",
+  "build/eco/rtl/ssp_sync.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 8.0,
+   "target_ns": 8.0
+  },
+  {
+   "port": "clk_fab",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_fab_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "ssp_tb",
+  "files": [
+   "tb/ssp_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=idle",
+   "+test=lower",
+   "+test=even",
+   "+test=upper",
+   "+test=lengths_long",
+   "+test=rules",
+   "+test=backpressure",
+   "+test=overflow",
+   "+test=resets",
+   "+test=resets_fab",
+   "+test=resets_both"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/ssp_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_256x48_c2_bm_bist",
+  "RM_IHPSG13_1P_512x64_c2_bm_bist",
+  "RM_IHPSG13_2P_512x32_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/config.mk",
+  "sdc": [
+   "constraints/ssp_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "output_period_ratio",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
