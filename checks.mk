@@ -36,7 +36,7 @@ early: $(stage_dir)/placed.odb $(patch_rtl)/applied
 
 # scan shift through every chain, on the final netlist once it exists
 SCAN_NETLIST ?= $(stage_dir)/final.v
-SCAN_CHAINS ?= $(stage_dir)/reports/scan_chains.txt
+SCAN_CHAINS ?= $(base_dir)/reports/scan_chains.txt
 
 .PHONY: scan-sim power power-150
 
@@ -146,6 +146,14 @@ spares-fault: $(stage_dir)/placed.odb
 # the committed table of the spares, from the final database
 spare-table: $(stage_dir)/final.odb
 	SPARE_TABLE=$(abspath doc/spares.rst) $(openroad) flow/spare_table.tcl
+
+# slack through every net of the spare ECO at both grades, on the patched layout
+.PHONY: patch-paths
+
+patch-paths: $(stage_dir)/final.odb
+	PATCH_GRADE=125 $(openroad) flow/patch_paths.tcl
+	PATCH_GRADE=150 $(openroad) flow/patch_paths.tcl
+	paste $(stage_dir)/reports/patch_paths_125.txt $(stage_dir)/reports/patch_paths_150.txt
 
 # cell area by kind, ties by pin and nets over the design rules
 area-report: $(stage_dir)/final.odb

@@ -2,10 +2,12 @@
 
     python3 tests/spares/check_spares.py LAYOUT.def CELLS.lef [MACRO.lef ...]
 
-Every placed standard cell but fill must lie within 200 um of a spare cell
-(centre to centre), and the spares must be 1% to 2% of the standard-cell area
-without fill. Spares are the components named spare_NN_..., NN being the
-cluster. Exits 1 on a miss, and on any line of the COMPONENTS section that it
+Every placed standard cell but fill must lie within 200 um of a free spare
+cell (centre to centre), and the free spares must be 1% to 2% of the
+standard-cell area without fill. Spares are the components named
+spare_NN_..., NN being the cluster; one that sits on any net other than a
+tie-low cell's has been taken by a metal-only change and no longer counts.
+Exits 1 on a miss, and on any line of the COMPONENTS or NETS section that it
 cannot read.
 """
 import math
@@ -65,11 +67,43 @@ def components(path):
     return units, found
 
 
+def connected(path, masters):
+    # instances on each net, and the nets a tie-low cell drives
+    nets = {}
+    inside = False
+    entry = ""
+    with open(path) as f:
+        for number, line in enumerate(f, 1):
+            text = line.strip()
+            if text.startswith("NETS"):
+                inside = True
+            elif text.startswith("END NETS"):
+                inside = False
+            elif inside and text:
+                entry += " " + text
+                if not text.endswith(";"):
+                    continue
+                match = re.match(r"^ *- (\S+)", entry)
+                if not match:
+                    sys.exit(f"FAIL line {number} not read: {entry.strip()[:120]}")
+                head = entry.split("+")[0]
+                nets[match.group(1)] = [name.replace("\\", "") for name, _ in re.findall(r"\( (\S+) (\S+) \)", head)
+                                        if name != "PIN"]
+                entry = ""
+    used = set()
+    for members in nets.values():
+        if any(masters.get(name) == "sg13g2_tielo" for name in members):
+            continue
+        used.update(name for name in members if name.startswith("spare_"))
+    return used
+
+
 def main(argv):
     if len(argv) < 3:
         sys.exit("usage: check_spares.py LAYOUT.def CELLS.lef [MACRO.lef ...]")
     sizes = lef_sizes(argv[2:])
     units, found = components(argv[1])
+    used = connected(argv[1], {name: master for name, master, _, _, _ in found})
     cells = []
     spares = []
     for name, master, x, y, orient in found:
@@ -82,7 +116,7 @@ def main(argv):
         if master.startswith("RM_") or re.search(r"fill|decap", master):
             continue
         cluster = re.match(r"spare_(\d+)_", name)
-        if cluster:
+        if cluster and name not in used:
             spares.append((int(cluster.group(1)), centre, width * height))
         cells.append((name, centre, width * height))
     if not spares:
@@ -92,7 +126,8 @@ def main(argv):
     spare_area = sum(area for _, _, area in spares)
     cell_area = sum(area for _, _, area in cells)
     share = spare_area / cell_area
-    print(f"spares: {len(spares)} cells in {len(clusters)} clusters, {spare_area:.1f} um2, "
+    print(f"spares in use: {len(used)}")
+    print(f"free spares: {len(spares)} cells in {len(clusters)} clusters, {spare_area:.1f} um2, "
           f"{100 * share:.2f}% of {cell_area:.1f} um2 of standard cells without fill")
 
     points = sorted(centre for _, centre, _ in spares)
