@@ -474,6 +474,61 @@ def check_output(reference, block, output_def, listed_names, before_path):
         say(f"  {name}: " + (f"changed, on {nets}" if nets else "unchanged"))
 
 
+# DEF routing of one net into a dbWire, as the DEF reader encodes it
+def encode_routing(net, text, tech, block):
+    tokens = re.findall(r"\(|\)|[^\s()]+", text)
+    start = next((index + 1 for index in range(len(tokens) - 1)
+                  if tokens[index] == "+" and tokens[index + 1] in ("ROUTED", "FIXED", "COVER")), None)
+    if start is None:
+        return 0
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    wire_type = tokens[start]
+    index = start + 1
+    x = y = None
+    new_path = True
+    shapes = 0
+    while index < len(tokens) and tokens[index] not in ("+", ";"):
+        token = tokens[index]
+        if new_path:
+            layer = tech.findLayer(token)
+            if layer is None:
+                raise RuntimeError(f"{net.getName()}: no layer {token}")
+            encoder.newPath(layer, wire_type)
+            new_path = False
+        elif token == "NEW":
+            new_path = True
+        elif token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            if len(values) == 3:
+                encoder.addPoint(x, y, int(values[2]))
+            elif len(values) == 2:
+                encoder.addPoint(x, y)
+            else:
+                raise RuntimeError(f"{net.getName()}: point {values} not read")
+            index = close
+            shapes += 1
+        elif token == "RECT":
+            encoder.addRect(*(int(value) for value in tokens[index + 2:index + 6]))
+            index += 6
+            shapes += 1
+        elif tech.findVia(token) is not None:
+            encoder.addTechVia(tech.findVia(token))
+            shapes += 1
+        elif block.findVia(token) is not None:
+            encoder.addVia(block.findVia(token))
+            shapes += 1
+        else:
+            raise RuntimeError(f"{net.getName()}: '{token}' in its routing not read")
+        index += 1
+    encoder.end()
+    return shapes
+
+
 # a stage that stops is a failed stage
 def stopped(kind, error, trace):
     sys.__excepthook__(kind, error, trace)
@@ -674,40 +729,22 @@ with open(spliced_def, "w") as file:
     file.write("\n".join(lines))
 say(f"spliced: {len(replacements)} nets, {len(new_vias)} new vias")
 
-# fresh database
+# graft
+# the routes go into the patched database itself, which keeps the netlist's
+# hierarchy: a database read back from DEF is flat, and OpenSTA then finds
+# none of the SPEF's instances whose names hold the divider
 output_db = odb.dbDatabase.create()
-for lef in layout_lefs:
-    odb.read_lef(output_db, lef)
-odb.read_def(output_db.getTech(), spliced_def)
+odb.read_db(output_db, arguments.patched_db)
 output_block = output_db.getChip().getBlock()
-
-# the DEF holds no dont_touch, no LOCKED status and no routing layer range,
-# and its wildcard supply connections turn every supply pin special: all are
-# copied from the patched database
-carried = 0
-for inst in patched_block.getInsts():
-    copy = output_block.findInst(inst.getName())
-    if inst.isDoNotTouch():
-        copy.setDoNotTouch(True)
-        carried += 1
-    if copy.getPlacementStatus() != inst.getPlacementStatus():
-        copy.setPlacementStatus(inst.getPlacementStatus())
-        carried += 1
-output_block.setMinRoutingLayer(patched_block.getMinRoutingLayer())
-output_block.setMaxRoutingLayer(patched_block.getMaxRoutingLayer())
-for net in patched_block.getNets():
-    if net.isDoNotTouch():
-        output_block.findNet(net.getName()).setDoNotTouch(True)
-        carried += 1
-    if net.isSpecial():
-        for iterm in net.getITerms():
-            if not iterm.isSpecial():
-                inst = output_block.findInst(iterm.getInst().getName())
-                inst.findITerm(iterm.getMTerm().getName()).clearSpecial()
-                carried += 1
-say(f"flags carried from the patched database: {carried}")
+grafted = 0
+for name in listed_names:
+    net = output_block.findNet(name)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    grafted += encode_routing(net, scratch_text.net_text(name), output_db.getTech(), output_block)
+say(f"grafted: {len(listed_names)} nets, {grafted} points, vias and patches")
 odb.write_def(output_block, output_def)
-since = step_time("splice and output", since)
+since = step_time("graft and output", since)
 
 # checks
 check_output(patched_text, output_block, output_def, listed_names, arguments.before)

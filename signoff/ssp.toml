@@ -93,6 +93,6 @@ needs = ["build/ssp/base/floorplan.odb", "build/ssp/base/placed.odb"]
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/scan_cut_chain.py build/ssp/metal/final.v build/ssp/base/reports/scan_chains.txt build/ssp/metal/final.v"
-command = "make scan-sim"
+command = "make FLOW_VARIANT=metal scan-sim"
 says = "FAIL"
 needs = ["build/ssp/metal/final.v", "build/ssp/base/reports/scan_chains.txt"]

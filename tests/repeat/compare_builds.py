@@ -54,18 +54,20 @@ def main():
     parser.add_argument("first", type=Path, help="stage folder of the first build (build/ssp/base)")
     parser.add_argument("second", type=Path, help="stage folder of the second build")
     parser.add_argument("-j", "--jobs", type=int, default=4)
+    # the patched layout's stage folder holds only the patch and final databases
+    parser.add_argument("--stages", nargs="+", default=STAGES, help="stage databases to compare")
     args = parser.parse_args()
 
     results = []
     with tempfile.TemporaryDirectory() as scratch:
         scratch = Path(scratch)
         jobs = []
-        for stage in STAGES:
+        for stage in args.stages:
             for index, folder in enumerate((args.first, args.second)):
                 jobs.append((stage, index, folder / f"{stage}.odb", scratch / f"{stage}_{index}.def"))
         with ThreadPoolExecutor(args.jobs) as pool:
             written = list(pool.map(lambda job: job[2].is_file() and write_def(job[2], job[3]), jobs))
-        for stage in STAGES:
+        for stage in args.stages:
             outs = [job[3] for job, ok in zip(jobs, written) if job[0] == stage and ok]
             if len(outs) != 2:
                 results.append((f"{stage}.odb", "missing or unreadable"))
