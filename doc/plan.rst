@@ -379,21 +379,22 @@ Bit   Slot   Cluster  Cells                                           Source net
 11    nand   36       spare_36_nand2_1_0, spare_36_nand2_1_1          result_index[11]       140
 ====  =====  =======  ==============================================  =====================  ==========
 
-Span is the half perimeter of the pins of the bit's new net eco_word_index_N on the base's placement; the flag's net eco_index_stop spans 330 um and eco_index_stop_n 338 um, the local copies eco_index_stop_36 and eco_index_stop_38 23 and 25 um, and the OR gates' inner nets 1 to 24 um. Routed lengths are in the ECO's run record. The patch takes 29 spare cells, makes 29 new nets, and changes 55 nets in all: the new ones, the 12 source nets that lose the rank pins and feed an OR gate, the two D nets and result_index[11] for the flag, clock leaf 15 (7 sinks, 8 after; its transition after routing is in the run record, against the clock rule of 0.25 ns), the reset net (5 sinks, 6 after) and 10 tie-low nets that lose spare inputs. Every changed net drives at most 8 pins, which the stage checks.
+Span is the half perimeter of the pins of the bit's new net eco_word_index_N on the base's placement; the flag's net eco_index_stop spans 330 um and eco_index_stop_n 338 um, the local copies eco_index_stop_36 and eco_index_stop_38 23 and 25 um, and the OR gates' inner nets 1 to 24 um. Routed lengths are in the ECO's run record. The patch takes 29 spare cells, makes 29 new nets, and changes 55 nets in all (61 with the nets that routing adds, below): the new ones, the 12 source nets that lose the rank pins and feed an OR gate, the two D nets and result_index[11] for the flag, clock leaf 15 (7 sinks, 8 after; its transition after routing is in the run record, against the clock rule of 0.25 ns), the reset net (5 sinks, 6 after) and 10 tie-low nets that lose spare inputs. Every changed net drives at most 8 pins, which the stage checks.
 
 The flag stays off the scan chains, with SCD and SCE tied low as before, so the chains and scan-sim's expected lengths do not change. Scan cannot set the flag or read it. Faults that need the flag at 1 are therefore not tested by scan: every fault of its next-state logic (spare_37_inv_1_0, spare_37_a21oi_1_0, spare_37_nor2_1_0) and of the flop, stuck-at-0 on eco_index_stop and its two xor2 copies, stuck-at-1 on eco_index_stop_n, and the flag input of each of the 12 OR gates at its non-controlling value. With the flag at its reset value of 0, the OR gates pass the index bits, so stuck-at faults on their index side are observed at the rank network's scan flops as before.
 
 Routing and masks
 ~~~~~~~~~~~~~~~~~
 
-``flow/eco_route.py`` routes only the 55 changed nets, whose old wires the patch stage destroys. In a scratch session read from the patched DEF, every other net is made special with its own shapes, so that the router can neither move nor reroute it, the changed nets are routed on Metal2 to Metal5 as in the base flow, and their wiring is spliced back into the patched DEF. The stage fails unless every other net's wiring comes back unchanged.
+``flow/eco_route.py`` routes only the changed nets, whose old wires the patch stage destroys. In a scratch session read from the patched DEF, every other net is made special with its own shapes, so that the router can neither move nor reroute it, the changed nets are routed, and their wiring is spliced back into the patched DEF, which is read into a fresh database. The stage fails unless every other net's wiring comes back unchanged, every changed net connects all its pins, and the router and the antenna check report nothing.
 
-Base layers (every layer of the cells, their Metal1 included) stay, as do TopVia1 and TopMetal1, which carry only the power grid. Via1 to Metal5 change. Metal4, Metal5, Via3 and Via4 cannot be held: nine of the 12 source nets (bits 0 to 8, including buffer output net14716) have spans on Metal4 and four of them on Metal5 towards the level units, and the router rebuilds a changed net whole, so those spans are removed and routed again. Holding them would need a step that cuts only the branches to the rank pins out of a routed net, which the flow does not have.
+The first routing trials (run eco-1) shaped the stage in two ways. Held wires of six nets lie over pins that the patch moves or uses (an output of a spare under a normalizer's clock net, rank pins beside rank and sequencer nets), so the router cannot clear the markers there; the stage routes such a held net as well, in another round, which makes 61 rerouted nets. And net14716, routed on Metal2 to Metal5, had its 1,000 um run to the level unit on Metal3, joined to its driver only through Metal4, which breaks the antenna rule at the far gate (a ratio of 541 against 200); the router's jumper repair inserted nothing. The changed nets are therefore routed on Metal2 and Metal3 only, where every net joins its driver by Metal3 at the latest.
 
-No diode is added. The new nets are at most about 340 um long, and the stage runs check_antennas on the changed nets; the strict antenna deck reads the whole GDS. A net over the limit would be routed again with its long span on a lower layer. The diodes already on changed nets (ANTENNA_1 on result_index[6]) stay on them.
+Base layers (every layer of the cells) stay, as do TopVia1, TopMetal1, TopVia2 and TopMetal2. Via1 to Via2 and Metal2 to Metal3 change, and Metal1 where new Via1 cuts land on cell pins. Metal4, Metal5, Via3 and Via4 cannot be held: nine of the 12 source nets (bits 0 to 8, including buffer output net14716) and one ripple net had spans on Metal4, four of them on Metal5, towards the level units, and the router rebuilds a changed net whole. These layers lose those shapes and gain none. Holding them would need a step that cuts only the branches to the rank pins out of a routed net, which the flow does not have.
+
+No diode is added. The stage runs check_antennas on the changed nets, and the strict antenna deck reads the whole GDS. The diodes already on changed nets (ANTENNA_1 on result_index[6]) stay on them.
 
 The patch stage's database goes through the flow's final stage unchanged: extraction at the three corners, the timing and electrical reports at the slow and fast corners, GDS and views. The sign-off of both grades compares the final layout with the rebuilt base in its [frozen] section.
-
 
 Test
 ----

@@ -8,17 +8,17 @@ ssp,cell_area_um2,706747
 ssp,core_area_um2,2.3321e+06
 ssp,die_area_um2,2.42537e+06
 ssp,die_aspect,4
-ssp,excepted_endpoints,1290
+ssp,excepted_endpoints,1292
 ssp,exceptions,16
 ssp,hold_slack_ns,0.052183
 ssp,max_delays_ns,8
 ssp,output_period_ratio,1
 ssp,period_ns,8
-ssp,power_mw,42.3711
-ssp,setup_slack_ns,1.46267
-ssp,synth_cells,44598
-ssp,timed_endpoints,20990
-ssp,wire_length_um,2.10615e+06
+ssp,power_mw,42.3745
+ssp,setup_slack_ns,1.46287
+ssp,synth_cells,44687
+ssp,timed_endpoints,20994
+ssp,wire_length_um,2.11003e+06
 ssp_150,bench_bands,12
 ssp_150,bench_cycles_per_output,48
 ssp_150,bench_sample_stall_cycles,0
@@ -28,14 +28,14 @@ ssp_150,cell_area_um2,706747
 ssp_150,core_area_um2,2.3321e+06
 ssp_150,die_area_um2,2.42537e+06
 ssp_150,die_aspect,4
-ssp_150,excepted_endpoints,1290
+ssp_150,excepted_endpoints,1292
 ssp_150,exceptions,16
 ssp_150,hold_slack_ns,0.052183
 ssp_150,max_delays_ns,14.666
 ssp_150,output_period_ratio,1
 ssp_150,period_ns,6.666
-ssp_150,power_mw,50.7814
-ssp_150,setup_slack_ns,0.214939
-ssp_150,synth_cells,44598
-ssp_150,timed_endpoints,20990
-ssp_150,wire_length_um,2.10615e+06
+ssp_150,power_mw,50.7855
+ssp_150,setup_slack_ns,0.206295
+ssp_150,synth_cells,44687
+ssp_150,timed_endpoints,20994
+ssp_150,wire_length_um,2.11003e+06
