@@ -381,7 +381,7 @@ Bit   Slot   Cluster  Cells                                           Source net
 
 Span is the half perimeter of the pins of the bit's new net eco_word_index_N on the base's placement; the flag's net eco_index_stop spans 330 um and eco_index_stop_n 338 um, the local copies eco_index_stop_36 and eco_index_stop_38 23 and 25 um, and the OR gates' inner nets 1 to 24 um. Routed lengths are in the ECO's run record. The patch takes 29 spare cells, makes 29 new nets, and changes 55 nets in all (61 with the nets that routing adds, below): the new ones, the 12 source nets that lose the rank pins and feed an OR gate, the two D nets and result_index[11] for the flag, clock leaf 15 (7 sinks, 8 after; its transition after routing is in the run record, against the clock rule of 0.25 ns), the reset net (5 sinks, 6 after) and 10 tie-low nets that lose spare inputs. Every changed net drives at most 8 pins, which the stage checks.
 
-The flag stays off the scan chains, with SCD and SCE tied low as before, so the chains and scan-sim's expected lengths do not change. Scan cannot set the flag or read it. Faults that need the flag at 1 are therefore not tested by scan: every fault of its next-state logic (spare_37_inv_1_0, spare_37_a21oi_1_0, spare_37_nor2_1_0) and of the flop, stuck-at-0 on eco_index_stop and its two xor2 copies, stuck-at-1 on eco_index_stop_n, and the flag input of each of the 12 OR gates at its non-controlling value. With the flag at its reset value of 0, the OR gates pass the index bits, so stuck-at faults on their index side are observed at the rank network's scan flops as before.
+The flag stays off the scan chains, with SCD and SCE tied low as before, so the chains and scan-sim's expected lengths do not change. Scan cannot set the flag or read it. Faults that need the flag at 1 are therefore not tested by scan: every fault of its next-state logic (spare_37_inv_1_0, spare_37_a21oi_1_0, spare_37_nor2_1_0) and of the flop, stuck-at-0 on eco_index_stop and its two xor2 copies, stuck-at-1 on eco_index_stop_n, and the flag's input of each of the 12 OR gates stuck at the value it holds while the flag is low. With the flag at its reset value of 0, the OR gates pass the index bits, so stuck-at faults on their index side are observed at the rank network's scan flops as before.
 
 Routing and masks
 ~~~~~~~~~~~~~~~~~

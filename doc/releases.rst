@@ -10,6 +10,7 @@ Release  Commit   Change                                       Sign-off runs
 1.1      b8f387c  clock tree built by the flow's own stage     signoff-5, release-3, release-4, drc-extra-4
 1.2      ad05a68  150 MHz speed grade                          signoff-7, release-5, drc-extra-5
 1.3      665e7f5  spare cells, shared ties, design rules       signoff-8, release-6, drc-extra-6
+1.4      bd23284  output index stops at 4095, in metal only   signoff-10, release-7, drc-extra-7
 =======  =======  ===========================================  =============================================
 
 Release 1.0
@@ -341,3 +342,71 @@ Left open
 - The mutation check still counts the six proved mutants as survivors.
 - The Liberty views are nominal, and the same two serve both grades.
 - No fix has yet been made with the spares in metal only.
+
+Release 1.4
+-----------
+
+Release 1.4 changes one field of the host word: the output index (bits 27:16) is min(n - 1, 4095), so that a host that places words by their index keeps the later words of a long A-scan at its end (interface document, section Host words). Up to release 1.3 it was n - 1 modulo 4096. The change is made in the metal layers only, on the layout of release 1.3, with the base layers' spare cells (implementation plan, section Metal-only change of release 1.4). The record of run signoff-10, on the flow of commit 8fd13a5, is committed in bd23284, where the release ran; release 1.4 is the commit after it that brings this section, which changes only documents and run records (runs/eco-1.rst, runs/release-1.4.rst).
+
+Changes
+~~~~~~~
+
+- rtl/ stays as released in 1.3, and make rebuilds release 1.3's layout from it as the base: in the dev build all 18 stage files and views equal release-6's. The RTL change is ``eco/index_stop.patch``, applied by make to a copy that the bench, the proofs and the four-state check read (``eco/design.json``). It adds a flag, index_stop, at the sequencer's result stage, set when result_index wraps inside an A-scan and cleared by a first period, and forces the index that the rank network carries to 4095 while it is high; result_index itself keeps counting, since its low byte is the level units' slot pointer.
+- The model gives min(n - 1, 4095). The new case lengths_long, the lengths run followed by an A-scan of 4,100 periods and a 40-period one, takes the place of lengths in the bench's 12 runs, the most the command takes; the locked cases come out of the model byte for byte.
+- ``flow/spare_eco.tcl`` finds the logic and the spares by query on the base's final database: the flag from cluster 37 (a spare flop on leaf 15 of the sequencer's gated clock, reset with the sequencer, off the scan chains, with an inverter, an a21oi and a nor2), and 12 OR gates from clusters 37, 36 and 38, 29 spares in all. ``flow/eco_route.py`` routes only the changed nets on Metal2 and Metal3, with every other net held as special wiring, routes in another round the six held nets whose wires blocked a pin, and grafts the routes into the patched database. 61 nets are routed again, and no cell is added, removed, resized or moved.
+- The sign-off configurations of both grades judge the patched layout and hold it to the rebuilt base in a [frozen] section (base layers, ports, pins, pin order, outline, clock tree with the flag's flop excepted, TopVia1 to TopMetal2). Equivalence compares the patched netlist with the patched RTL's synthesis.
+- ``make spares`` counts only free spares, the spare table marks the spares in use, and ``make FLOW_VARIANT=metal patch-paths`` reports the slack through every net of the patch.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Timing in ns from the sign-off command at the slow, typical and fast corners.
+
+==========================================  ===============================  ===============================
+Figure                                      Release 1.3 (signoff-8)          Release 1.4 (signoff-10)
+==========================================  ===============================  ===============================
+setup func, 125 MHz                         +1.463 / +2.523 / +3.115         +1.463 / +2.523 / +3.115
+setup func, 150 MHz                         +0.215 / +1.789 / +2.381         +0.206 / +1.789 / +2.381
+setup shift                                 +2.338 / +4.517 / +5.763         +2.338 / +4.518 / +5.764
+hold, both modes                            +0.205 / +0.112 / +0.052         +0.205 / +0.112 / +0.052
+TNS, failing endpoints                      0, 0                             0, 0
+worst setup through the patch, slow         none                             +4.427 (125), +3.093 (150)
+worst hold through the patch, fast          none                             +0.318
+cells added, removed, resized, moved        none                             0, 0, 0, 0
+nets rerouted                               none                             61
+spares in use                               0 of 504                         29 of 504
+clock skew (command)                        0.311                            0.325
+port register skew                          0.072                            0.071
+IR drop, 125 / 150 MHz                      0.176% / 0.211%                  0.176% / 0.211%
+==========================================  ===============================  ===============================
+
+Power at the typical corner, in mW: full load 42.37, idle 1.60, bands 0 to 5 24.54 and even bands 23.80 at 125 MHz, and 50.79, 1.84, 29.38 and 28.49 at 150 MHz, each within 0.02 mW of release 1.3. The release 1.1 targets hold at 125 MHz (42.37, 1.60 and 6.60 mW of clock), and the specification's ratios at both grades (idle cells 4.9% and 4.7%, partial load 57.9% and 57.8%).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+============  ===================================================================  ===========================
+Run           What ran                                                             Result
+============  ===================================================================  ===========================
+base-1        The base rebuilt from rtl/ of release 1.3, from synthesis to the     equal to release-6 in all
+              views, in 45 minutes                                                 18 outputs
+signoff-10    ``make metal`` and ``make signoff SIGNOFF_FLAGS=--record`` on        PASS ssp (32), PASS
+              8fd13a5, in 36 minutes                                               ssp_150 (31), every own
+                                                                                   check passed
+release-7     One ``make release NUM_CORES=8`` in a fresh clone of bd23284 with    PASS ssp (33), PASS
+              an empty build folder, in 65 min 36 s; its base equals release-6's   ssp_150 (32), every own
+              and its patched layout signoff-10's                                  check passed
+drc-extra-7   The kit's extra rules on the GDS of signoff-10, -j 4                 running at the release
+                                                                                   commit, recorded after it
+============  ===================================================================  ===========================
+
+signoff-9, the first sign-off of the patch, failed the 125 MHz configuration's scan-chain fault, whose scan-sim read the base's netlist, and its database had been read back from DEF, flat, which left the flow's own timing without most parasitics (runs/eco-1.rst). ``bash .ci/run`` passed on fresh clones of releases 1.3, 1.2, 1.1 and 1.0 and of 8fd13a5 (runs/release-1.4.rst).
+
+Left open
+~~~~~~~~~
+
+- 864 tie cells against the target of at most 500, as in release 1.3.
+- Metal4, Metal5, Via3 and Via4 change: ten rerouted nets lost their spans there. The base layers and TopVia1 to TopMetal2 are held.
+- Scan does not reach the stop flag, so the faults that need it high are not tested by scan.
+- Mutant 112 of release 1.4's draw (valid_product of normalizer 3 stuck at 1) survives with no proof; the other five survivors are proved.
+- The 150 MHz grade's limits file is the project's own; clk_core's registers spread by 0.325 ns; density is left to the SoC's fill; the Liberty views are nominal.

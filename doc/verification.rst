@@ -208,6 +208,8 @@ The mutation check of the sign-off draws mutants of the RTL and counts one as ca
 
 The unit clock gates of commit aef5a53 changed the RTL, so the draw changed with it. On that RTL the runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic (runs signoff-2 and signoff-3 in runs/). The check sets mutants 7, 18, 94 and 103 aside by its own rule and draws others in their place. Six mutants survive. None of them changes a port for a legal input, so no stimulus can catch them. Each is proved equivalent to the RTL with SBY instead, and the mutation check still counts them as survivors. ``make formal`` runs the proofs into ``$(BUILD)/formal`` and fails when a proof fails, is undecided or cannot run.
 
+The patched RTL of release 1.4 moved the draw again (run signoff-10). The runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic, and coverage reaches 616 of 616 lines and 252 of 253 branches. The one mutant drawn in the new logic, the compare of result_update inverted (mutant 2), is caught. Six mutants survive. Five are the changes that the proofs below show equivalent, under new numbers: 33 (mutant 32 of the proofs), 91, 92, 96 (97) and 111 (112). Mutant 112 of this draw, valid_product of normalizer 3 stuck at 1, is new. No run catches it and no proof was written for it in release 1.4, so it stays an open survivor. Mutant 99 of the earlier draw is not drawn any more; its proof still runs. Thirteen mutants of the new logic were also made by hand and run on lengths_long alone: ten fail it, and the three that pass (result_first_next or index_top_next always taken from the held value, and the flag's reset lost) change no port, by reading of the RTL and without a proof, since the held values equal the current ones in every cycle without a result update, and the first period of every A-scan clears the flag.
+
 Proofs
 ~~~~~~
 

@@ -134,7 +134,7 @@ Timing, power and views
 The command at both grades (slow / typical / fast, ns), base (release 1.3) to patched:
 
 ====================  =================================  =================================
-Check                 release 1.3                        release 1.4 (signoff-9)
+Check                 release 1.3                        release 1.4 (signoff-10)
 ====================  =================================  =================================
 setup func, 125 MHz   +1.463 / +2.523 / +3.115           +1.463 / +2.523 / +3.115
 setup func, 150 MHz   +0.215 / +1.789 / +2.381           +0.206 / +1.789 / +2.381
@@ -183,3 +183,14 @@ eco_word_index_9_n        +6.189     +4.855     +0.349
 Power at the typical corner: 42.375 mW full load, 1.600 mW idle, 6.604 mW of clock at 125 MHz, 50.785 mW full load at 150 MHz. IR drop 0.176% and 0.211%.
 
 The committed views are renewed from signoff-10's build: the LEF is release 1.3's, and 196 values of the slow view and 151 of the fast one moved by at most 7.3 and 2.5 ps. Of the clock tree, the patch routed clock leaf 15 and one clock net of a normalizer again.
+
+Sign-off
+--------
+
+signoff-9 ran on the flat database. The command passed every check at 150 MHz (31) and every check at 125 MHz but the project's scan-chain fault::
+
+  fail scan_chain_cut: the command exited with 0 and did not print 'FAIL'
+
+The fault cut the patched netlist, but its command, ``make scan-sim``, ran in the base's variant and read the base's netlist; it now runs ``make FLOW_VARIANT=metal scan-sim``. signoff-10, on the grafted database of commit 8fd13a5, gave SIGNOFF PASS ssp (32 checks) and SIGNOFF PASS ssp_150 (31 checks) with ``--record``, frozen, equiv (6 of 6 in 101 s) and rtl included, and every own check passed: scan-sim through the nine chains as they were, xcheck, the floorplan check, power at both grades, the strict antenna deck (0 gate shapes), the view check (292 figures, the largest difference 0.004 ns, faults refused), the spare check (475 free spares, 1.25% of the area, farthest cell 158.5 um from one) with its fault failing, and 20 of 20 proofs with both fault tasks failing. The mutation check caught 29 of 30 and 15 of 20; its survivors are in Verification, section Surviving mutants.
+
+Times at 8 threads: the base's rebuild 45 minutes, the spare ECO's patch 5 s, its two routing rounds 3 minutes, the final stage, GDS and views 1.5 minutes, and ``make signoff`` 36 minutes.
