@@ -346,7 +346,7 @@ Left open
 Release 1.4
 -----------
 
-Release 1.4 changes one field of the host word: the output index (bits 27:16) is min(n - 1, 4095), so that a host that places words by their index keeps the later words of a long A-scan at its end (interface document, section Host words). Up to release 1.3 it was n - 1 modulo 4096. The change is made in the metal layers only, on the layout of release 1.3, with the base layers' spare cells (implementation plan, section Metal-only change of release 1.4). The record of run signoff-10, on the flow of commit 8fd13a5, is committed in bd23284, where the release ran; release 1.4 is the commit after it that brings this section, which changes only documents and run records (runs/eco-1.rst, runs/release-1.4.rst).
+Release 1.4 changes one field of the host word: the output index (bits 27:16) is min(n - 1, 4095), so that a host that places words by their index keeps the later words of a long A-scan at its end (interface document, section Host words). Up to release 1.3 it was n - 1 modulo 4096. The change is made in the metal layers only, on the layout of release 1.3, with the base layers' spare cells (implementation plan, section Metal-only change of release 1.4). The record of run signoff-10, on the flow of commit 8fd13a5, is committed in bd23284, where the release ran; release 1.4 is 743c2f2, the commit after it that brings this section, which changes only documents and run records (runs/eco-1.rst, runs/release-1.4.rst).
 
 Changes
 ~~~~~~~
@@ -396,11 +396,10 @@ signoff-10    ``make metal`` and ``make signoff SIGNOFF_FLAGS=--record`` on     
 release-7     One ``make release NUM_CORES=8`` in a fresh clone of bd23284 with    PASS ssp (33), PASS
               an empty build folder, in 65 min 36 s; its base equals release-6's   ssp_150 (32), every own
               and its patched layout signoff-10's                                  check passed
-drc-extra-7   The kit's extra rules on the GDS of signoff-10, -j 4                 running at the release
-                                                                                   commit, recorded after it
+drc-extra-7   The kit's extra rules on the GDS of signoff-10, -j 4, in 4,230 s     PASS, 862 rules, 0 markers
 ============  ===================================================================  ===========================
 
-signoff-9, the first sign-off of the patch, failed the 125 MHz configuration's scan-chain fault, whose scan-sim read the base's netlist, and its database had been read back from DEF, flat, which left the flow's own timing without most parasitics (runs/eco-1.rst). ``bash .ci/run`` passed on fresh clones of releases 1.3, 1.2, 1.1 and 1.0 and of 8fd13a5 (runs/release-1.4.rst).
+signoff-9, the first sign-off of the patch, failed the 125 MHz configuration's scan-chain fault, whose scan-sim read the base's netlist, and its database had been read back from DEF, flat, which left the flow's own timing without most parasitics (runs/eco-1.rst). ``bash .ci/run`` passed on fresh clones of releases 1.3, 1.2, 1.1 and 1.0, of 8fd13a5 and of release 1.4, 743c2f2 (runs/release-1.4.rst).
 
 Left open
 ~~~~~~~~~

@@ -21,15 +21,16 @@ release-7      a fresh clone of bd23284 with an empty build folder, one ``make r
                NUM_CORES=8``: the base from synthesis, the spare ECO, both                 ssp_150 (32) with
                configurations of the command with ``--release`` and every own check,       ``--release``, every
                in 65 min 36 s (the patched GDS after 30 min), beside drc-extra-7           own check passed
-drc-extra-7    the command's drc with the kit's extra rules on signoff-10's GDS, -j 4,     running at this
-               started beside release-7                                                    commit; its result
-                                                                                           follows in the next
+drc-extra-7    the command's drc with the kit's extra rules on signoff-10's GDS, -j 4,     PASS, 862 rules,
+               started beside release-7, in 4,230 s                                        0 markers
 ci-8fd13a5     ``bash .ci/run`` in a fresh clone of 8fd13a5 with an empty HOME and build   passed (exit 0)
                folder, ``NUM_CORES=3``, beside signoff-10, in 10 min 9 s
 ci-ec91623-2   the same on release 1.3 (ec91623), in 9 min 10 s                            passed (exit 0)
 ci-ad05a68-3   the same on release 1.2 (ad05a68), in 8 min 31 s                            passed (exit 0)
 ci-b8f387c-4   the same on release 1.1 (b8f387c), in 7 min 46 s                            passed (exit 0)
 ci-92f6b33-4   the same on release 1.0 (92f6b33), in 7 min 15 s                            passed (exit 0)
+ci-743c2f2     the same on release 1.4 (743c2f2), default ``NUM_CORES=8``, the first       passed (exit 0)
+               2 minutes beside the end of drc-extra-7, in 5 min 35 s
 =============  ==========================================================================  ======================
 
 Repeatability

@@ -8,7 +8,7 @@ Routed layout of release 1.4 (run signoff-10): the five RAMs at the edges and th
 
 ## Targets and results
 
-The 125 MHz column is judged against the specification's limits and the 150 MHz column against the grade's own (implementation plan, section 150 MHz grade). Figures are from run signoff-10 (the flow of commit 8fd13a5, whose record is committed), timing in ns from the sign-off command, except clk_fab setup, which is from the flow's report. Cell area and tie counts are from `make area-report` on release 1.3 (run signoff-8), whose cells release 1.4 keeps. The output rate is measured by the testbench.
+The 125 MHz column is judged against the specification's limits and the 150 MHz column against the grade's own (implementation plan, section 150 MHz grade). Figures are from run signoff-10 (the flow of commit 8fd13a5, whose record is committed), timing in ns from the sign-off command, except clk_fab setup, which is from the flow's report. Cell area and tie counts are from `make area-report` on release 1.3 (run signoff-8), whose cells release 1.4 keeps. The extra DRC rules ran in run drc-extra-7, and the output rate is measured by the testbench.
 
 | Target | Limit | 125 MHz | 150 MHz |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The 125 MHz column is judged against the specification's limits and the 150 MHz 
 | Static IR drop | 3% per rail | 0.176% | 0.211% |
 | Outline | 4:1, long edges north and south, at most 2,431,935 um2 | die 3114.72 x 778.68 um (aspect 4.000, 2,425,370 um2), core 3054.24 x 763.56 um | one layout |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (command's routing check) | one layout |
-| DRC, LVS, antennas | clean, no violation | 0 markers (590 rules), LVS clean, antennas 0 (command and strict deck); extra rules: drc-extra-7 (see Status) | one layout |
+| DRC, LVS, antennas | clean, no violation | 0 markers (590 rules), LVS clean, extra rules 862 rules 0 markers (drc-extra-7), antennas 0 (command and strict deck) | one layout |
 | Metal-only change | release 1.4: cells added, removed, moved 0; nets rerouted as few as the patch needs | 0, 0, 0 (and 0 resized); 61 nets rerouted (command's frozen check against the rebuilt release 1.3) | one layout |
 | Idle standard-cell power | at most 15% of full load | 4.9% (1.60 mW) | 4.7% (1.84 mW) |
 | Partial load (half the bands) | at most 65% of full load | 57.9% (bands 0 to 5), even bands 56.2% | 57.8% (bands 0 to 5), even bands 56.1% |
@@ -41,7 +41,7 @@ The specification first planned about 32,000 cells at B = 16. Trial synthesis ga
 
 Release 1.4 makes the output index stop at 4095 (interface document, section Host words) as a metal-only change on the layout of release 1.3 (implementation plan, section Metal-only change of release 1.4). rtl/ stays as released in 1.3, and make rebuilds that layout from it; the RTL change is the patch `eco/index_stop.patch`, which make applies to a copy for the bench, the proofs and the equivalence check. `flow/spare_eco.tcl` rewires 29 spare cells of clusters 36 to 38 into a stop flag and 12 OR gates in front of the rank network, and `flow/eco_route.py` routes only the 61 changed nets, with every other net held. The new case lengths_long (the lengths run followed by an A-scan of 4,100 periods and a short one) takes the place of lengths in the bench's 12 runs (Verification, section Runs).
 
-The dev build rebuilt the base equal to release-6's in all 18 stage files, GDS included, and the patched layout gave SIGNOFF PASS ssp (32 checks) and SIGNOFF PASS ssp_150 (31 checks) with `signoff run --record`, with the frozen check passing at both grades, and passed every check of the project's own (run signoff-10, runs/eco-1.rst). A fresh clone of bd23284, the commit of that record, then ran `make release` once with an empty build folder, to SIGNOFF PASS ssp (33 checks) and SIGNOFF PASS ssp_150 (32 checks) from `signoff run --release`, and passed every own check, in 66 minutes (run release-7, runs/release-1.4.rst). Its base equals release-6's and its patched layout signoff-10's, GDS included. **Release 1.4 is the commit that brings this paragraph**, which differs from bd23284 only in documents and run records. The kit's extra DRC rules (run drc-extra-7) were still running on signoff-10's GDS at that commit; their result is recorded in the next.
+The dev build rebuilt the base equal to release-6's in all 18 stage files, GDS included, and the patched layout gave SIGNOFF PASS ssp (32 checks) and SIGNOFF PASS ssp_150 (31 checks) with `signoff run --record`, with the frozen check passing at both grades, and passed every check of the project's own (run signoff-10, runs/eco-1.rst). A fresh clone of bd23284, the commit of that record, then ran `make release` once with an empty build folder, to SIGNOFF PASS ssp (33 checks) and SIGNOFF PASS ssp_150 (32 checks) from `signoff run --release`, and passed every own check, in 66 minutes (run release-7, runs/release-1.4.rst). Its base equals release-6's and its patched layout signoff-10's, GDS included. **Release 1.4 is commit 743c2f2**, which differs from bd23284 only in documents and run records. The kit's extra DRC rules ran with `make drc-extra` on signoff-10's GDS, which equals release-7's: PASS, 862 rules, 0 markers (run drc-extra-7). `bash .ci/run` passed on a fresh clone of 743c2f2 in 5 min 35 s. The commits after it change only run records and this README.
 
 Every target of the table is met but the tie-cell count of release 1.3, which a metal-only change cannot touch. `signoff/pending` is empty.
 
