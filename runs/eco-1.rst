@@ -24,7 +24,7 @@ Patch
   spare ECO: flag clocked from clknet_u_sequencer_u_unit_gate_leaf_15 (7 sinks), its driver 32.6 um away
   spare ECO: 29 spares used, 29 new nets, 55 nets to route
 
-The spares and slots are those of the implementation plan (section Metal-only change of release 1.4). Routed lengths of the new nets and of the nets that changed, from the patched final database (um):
+The spares and slots are those of the implementation plan (section Metal-only change of release 1.4). Routed lengths of the new nets and of the nets that changed, from the patched final database of signoff-9, whose routes signoff-10's equal net for net (um):
 
 =========================  ======  ===================================================  ==============
 Net                        Length  Net                                                  Before, after
@@ -114,7 +114,7 @@ cells_moved     0
 nets_rerouted   61
 ==============  =====
 
-base_layers, ports, pins, pin_order, outline and clock_tree (with the flag's flop excepted) show 0 changes, and so do TopVia1, TopMetal1, TopVia2 and TopMetal2. A copy of the configuration that also froze Metal1 and Metal3 to Metal5 reported what changed there:
+base_layers, ports, pins, pin_order, outline and clock_tree (with the flag's flop excepted) show 0 changes, and so do TopVia1, TopMetal1, TopVia2 and TopMetal2. A copy of the configuration that also froze Metal1, Via3, Metal4, Via4 and Metal5, run on signoff-9's build, whose routes signoff-10's equal net for net, reported what changed there:
 
 ==========  =====================================================================================
 Layer       Changes

@@ -31,6 +31,7 @@ ci-b8f387c-4   the same on release 1.1 (b8f387c), in 7 min 46 s                 
 ci-92f6b33-4   the same on release 1.0 (92f6b33), in 7 min 15 s                            passed (exit 0)
 ci-743c2f2     the same on release 1.4 (743c2f2), default ``NUM_CORES=8``, the first       passed (exit 0)
                2 minutes beside the end of drc-extra-7, in 5 min 35 s
+ci-cea7c31     the same on cea7c31 (the record after release 1.4), in 5 min 49 s          passed (exit 0)
 =============  ==========================================================================  ======================
 
 Repeatability
