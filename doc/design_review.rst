@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the statement of work and the plan, and who worked concrete cases through it. Every finding below was shown with a failing case, and the plan was changed as stated. The second group of findings came from a later reading of the plan and the statement of work, and was settled in the specification and the reference model before the RTL was written. The covering runs are those of the top-level testbench (see the verification plan). The failing cases are given as found, at the plan's 16 bands. The design now has 12 bands, and the covering runs use the corresponding patterns.
+The plan was reviewed before design work by readers who had only the statement of work and the plan, and who worked concrete cases through it. Every finding below was shown with a failing case, and the plan was changed as stated. The second group of findings came from a later reading of the plan and the statement of work, and was settled in the specification and the reference model before the RTL was written. The covering runs are those of the top-level testbench (see the verification plan). Finding DR-13 was settled in the specification after the first releases. The failing cases are given as found, at the plan's 16 bands. The design now has 12 bands, and the covering runs use the corresponding patterns.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,8 @@ The plan was reviewed before design work by readers who had only the statement o
      - serious
      - The fe_tlast sample is always accepted and its period waits for the engine. Every word after it is held off until the A-scan's last word is written.
      - run ``lengths`` (stall count)
+   * - DR-13
+     - A full crossing buffer drops an A-scan's last word, so two A-scans reach the DMA without host_tlast between them.
+     - moderate
+     - The last word is dropped like any other, and the drop bit is set on the next word written, which tells the host that words before it were lost. No entry is kept for the last word, since a full buffer has no room for it and holding the write would stall the rank network and the front end.
+     - run ``overflow`` (words dropped on a full buffer, the drop bit on the next word); no run drops an A-scan's last word itself

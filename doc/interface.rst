@@ -70,14 +70,12 @@ enables  B     all ones   bands that take part, bit b for band b
 Flow control
 ------------
 
-fe_tready is low while rst_core_n is low and for at least two cycles of clk_core after it rises. After that the block holds off a front-end word in two cases only:
+Apart from the resets (section Resets), the block holds off a front-end word in two cases only:
 
-- A sample is held off while an output period that is already closed waits for the engine to start it. The engine starts a period at most 4B cycles after it started the previous one, so at one sample every eight cycles no sample of an A-scan is ever held off.
+- While an output period that is already closed waits for the engine to start it, the block can hold off any front-end word. The engine starts a period at most 4B cycles after it started the previous one, so at one sample every eight cycles no sample of an A-scan is ever held off.
 - After the sample with fe_tlast is accepted, every following word, sample or configuration, is held off until the last output word of that A-scan has been written into the crossing buffer or dropped. This is what keeps coefficient writes and a change of the active configuration away from an A-scan in progress.
 
-A configuration word that arrives inside an A-scan, after a sample without fe_tlast, is a protocol error. It is accepted and discarded with the rest of its packet, and the A-scan goes on.
-
-fe_tuser alone tells a sample from a configuration word. A sample that arrives while a configuration packet is open is taken as a sample, and the packet stays open. Its later words then follow the rules above, so they are discarded while that sample's A-scan is open.
+A configuration word that arrives inside an A-scan, after a sample without fe_tlast, is a protocol error, and the A-scan goes on. fe_tuser alone tells a sample from a configuration word. A configuration packet that begins inside an A-scan is discarded to its end. A packet that a sample interrupts stays open: its words inside that A-scan are discarded but still count (a coefficient load's address advances), and its words after the A-scan are taken as usual.
 
 Filtering
 ---------
@@ -115,7 +113,7 @@ The normalized value y is a 16-bit unsigned number with 12 fraction bits. It is 
 
    r = \lceil 2^{40} / M \rceil, \qquad Y = \lfloor e \cdot F \cdot r \cdot 2^k / 2^{28} \rfloor
 
-r is the reciprocal of the level's sum, 17 bits wide (65537 to 131072). y = min(Y, 65535), and the band is saturated when Y is greater than 65535. Because r is rounded up, a constant envelope gives exactly 4096.
+r is the reciprocal of the level's sum (65537 to 131072). y = min(Y, 65535), and the band is saturated when Y is greater than 65535. Because r is rounded up, a constant envelope gives exactly 4096.
 
 Rank network
 ------------
@@ -126,8 +124,10 @@ Let E be the set of enabled bands of the active configuration and N its size. Ea
 Rule           Condition                      Result value, saturation, polarity-zero
 =============  =============================  ======================================
 rank (0)       N > 0                          y and saturation of the band of rank min(rank, N - 1), 0
-polarity (1)   N > 0, all signs of I agree    y and saturation of the band of rank 0, 0
-polarity (1)   N > 0, signs of I differ       0, 0, 1
+polarity (1)   N > 0, the signs of I of all   y and saturation of the band of rank 0, 0
+                              bands in E agree
+polarity (1)   N > 0, the signs of I of the   0, 0, 1
+                              bands in E differ
 either         N = 0                          0, 0, 0
 =============  =============================  ======================================
 
@@ -153,7 +153,7 @@ The output index stops at 4095: every word of an A-scan from its 4097th period o
 
 Words reach the host in period order, one for each period, unless they are dropped. At one sample every eight cycles a word is written into the crossing buffer every 4B cycles of clk_core.
 
-The crossing buffer holds 512 words. A word is dropped when the buffer is full or when its write side is held in reset. The drop flag is set by a dropped word and by a reset of either domain, and cleared by the next word written, which carries it. The first word written after any reset therefore has the drop bit set. The block holds at most 515 words in all (buffer, read stage and output register), so a host that stalls for longer than that many periods loses words, and the first word after each gap carries the drop bit.
+The crossing buffer holds 512 words. A word is dropped when the buffer is full or when its write side is held in reset. The drop flag is set by a dropped word and by a reset of either domain, and cleared by the next word written, which carries it. The first word written after any reset therefore has the drop bit set. A ready host receives a backlog at one word every two clk_fab cycles. The block holds at most 515 words in all (buffer, read stage and output register), so a host that stalls for longer than that many periods loses words, and the first word after each gap carries the drop bit.
 
 Resets
 ------
@@ -177,7 +177,7 @@ rst_fab_n         clears the host output register (host_tvalid falls at once), t
 both              both of the above.
 ================  ==============================================================================
 
-Each reset must be held low for at least 40 ns (four cycles of clk_fab) in functional operation, with both clocks running, and for at least 200 ns at the scan shift rate. fe_tready and host_tvalid are low while the reset of their own domain is low. fe_tready rises at the earliest two cycles of clk_core after rst_core_n rises, and host_tvalid can rise at the earliest two cycles of clk_fab after rst_fab_n rises. A word offered in the first cycle after either reset ends is accepted or held off by the rules above, and never lost or doubled. Releasing the two resets in either order, or together, gives the same result.
+Each reset must be held low for at least 40 ns (four cycles of clk_fab) in functional operation, with both clocks running, and for at least 200 ns at the scan shift rate. fe_tready and host_tvalid are low while the reset of their own domain is low. fe_tready rises at the third or fourth rising edge of clk_core after rst_core_n rises, and host_tvalid can rise at the earliest two cycles of clk_fab after rst_fab_n rises. A word offered in the first cycle after either reset ends is accepted or held off by the rules above, and never lost or doubled. Releasing the two resets in either order, or together, gives the same result.
 
 Concurrent requests
 -------------------
@@ -186,12 +186,12 @@ Concurrent requests
 Requests that meet                                      Outcome
 ======================================================  ==================================================================
 configuration word while an A-scan drains               held off until the A-scan's last word is written or dropped
-configuration word inside an A-scan                     accepted and discarded with its packet
+configuration word inside an A-scan                     accepted and discarded (section Flow control gives the rest of its packet)
 coefficient write against coefficient reads             cannot meet, because writes are accepted only while the engine is idle
 new header while an A-scan runs                         cannot meet, for the same reason; a header always applies to the next A-scan
-sample while a closed period waits for the engine       sample held off until the period starts
+word while a closed period waits for the engine         the next two words are accepted, and every later word is held off until the period starts
 rank network word against a full crossing buffer        word dropped, drop bit set on the next word written
-write and read of the crossing buffer in one cycle      both proceed; a word becomes readable two or three clk_fab cycles after its write
+write and read of the crossing buffer in one cycle      both proceed; the read side sees a word two or three clk_fab cycles after its write, and a ready host with no word ahead of it receives it on host_tvalid at most eight clk_fab cycles after the write
 core reset while the host holds a word                  the host output register keeps its word until taken
 fab reset while a word is offered                       the word is withdrawn and lost; the next word written carries drop
 both resets in any order or overlap                     same as both resets together once both are released

@@ -199,6 +199,8 @@ DR-11    lengths                           the same 75-sample A-scan gives the s
                                            well)
 DR-12    lengths, every run                an A-scan whose length is not a multiple of 6 ends with no sample
                                            stall, and any sample held off at the stated rate fails the run
+DR-13    overflow                          words dropped on a full buffer and the drop bit on the next word;
+                                           no run drops an A-scan's last word itself
 =======  ================================  ===================================================================
 
 Surviving mutants
