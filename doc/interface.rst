@@ -158,26 +158,30 @@ The crossing buffer holds 512 words. A word is dropped when the buffer is full o
 Resets
 ------
 
-Each reset input is asserted asynchronously and released through a two-stage synchronizer in its own clock domain. Each is also synchronized into the other domain, because a reset of either domain empties the crossing buffer. In scan mode the synchronizers are bypassed and the reset inputs act directly.
+Each reset input is sampled by a two-stage synchronizer in every clock domain that it clears, and the synchronizer asserts and releases the reset of that domain at a rising edge of the domain's clock. A reset therefore takes effect at the second or third rising edge of a domain's clock after the input falls, and ends at the second or third rising edge after it rises. In scan mode the synchronizers are bypassed and the reset inputs act directly.
 
 ================  ==============================================================================
 Reset             Effect
 ================  ==============================================================================
 rst_core_n        clears the front-end interface, history, engine, running levels, rank network and
-                  the write side of the crossing buffer, and through its synchronized copy the read
-                  side, so that no word written before the reset is delivered after it. The pending
-                  and active configuration return to their reset values. The coefficient and level
-                  stores keep their contents, but no level word from before the reset reaches an
-                  output. A word that is already in the host output register stays there until it
-                  is taken.
-rst_fab_n         clears the host output register (host_tvalid falls at once), the read side of the
-                  crossing buffer and, through its synchronized copy, the write side. The core
-                  domain keeps running, and words that it produces while the write side is held are
-                  dropped.
+                  the write side of the crossing buffer when it takes effect in clk_core, and the
+                  read side when it takes effect in clk_fab. A word that reaches the host output
+                  register at or before the edge that clears the read side is delivered, and no
+                  other word written before the reset is delivered after it. The pending and active configuration
+                  return to their reset values. The coefficient and level stores keep their
+                  contents, but no level word from before the reset reaches an output. A
+                  configuration word accepted less than one cycle of clk_core before rst_core_n
+                  falls, or after it, may be lost, and its coefficient then keeps its old value.
+                  A word that is already in the host output register stays there until it is
+                  taken.
+rst_fab_n         clears the host output register and the read side of the crossing buffer when it
+                  takes effect in clk_fab, and the write side when it takes effect in clk_core. A
+                  word that the host takes at or before that clk_fab edge is delivered. The core domain keeps running,
+                  and words that it produces while the write side is held are dropped.
 both              both of the above.
 ================  ==============================================================================
 
-Each reset must be held low for at least 40 ns (four cycles of clk_fab) in functional operation, with both clocks running, and for at least 200 ns at the scan shift rate. fe_tready and host_tvalid are low while the reset of their own domain is low. fe_tready rises at the third or fourth rising edge of clk_core after rst_core_n rises, and host_tvalid can rise at the earliest two cycles of clk_fab after rst_fab_n rises. A word offered in the first cycle after either reset ends is accepted or held off by the rules above, and never lost or doubled. Releasing the two resets in either order, or together, gives the same result.
+Each reset must be held low for at least 40 ns (four cycles of clk_fab) in functional operation, with both clocks running, and for at least 200 ns at the scan shift rate. fe_tready and host_tvalid fall when the reset of their own domain takes effect and stay low until it ends. fe_tready rises at the third or fourth rising edge of clk_core after rst_core_n rises, and host_tvalid can rise at the earliest two cycles of clk_fab after rst_fab_n rises. A word offered in the first cycle after either reset ends is accepted or held off by the rules above, and never lost or doubled. Releasing the two resets in either order, or together, gives the same result.
 
 Concurrent requests
 -------------------
@@ -193,6 +197,7 @@ word while a closed period waits for the engine         the next two words are a
 rank network word against a full crossing buffer        word dropped, drop bit set on the next word written
 write and read of the crossing buffer in one cycle      both proceed; the read side sees a word two or three clk_fab cycles after its write, and a ready host with no word ahead of it receives it on host_tvalid at most eight clk_fab cycles after the write
 core reset while the host holds a word                  the host output register keeps its word until taken
-fab reset while a word is offered                       the word is withdrawn and lost; the next word written carries drop
+coefficient word and core reset                         written when accepted at least one cycle of clk_core before rst_core_n falls, otherwise possibly lost with the old coefficient kept
+fab reset while a word is offered                       the word is withdrawn when the reset takes effect in clk_fab and is lost unless taken before; the next word written carries drop
 both resets in any order or overlap                     same as both resets together once both are released
 ======================================================  ==================================================================
