@@ -20,28 +20,11 @@ export BUILD_DIR := $(stage_dir)
 export SYNTH_ODB := $(synth_results)/1_synth.odb
 
 rtl_files := $(sort $(wildcard rtl/*.sv))
-
-# release 1.4
-# rtl/ stays as released in 1.3, so that make rebuilds the base layout from it.
-# The change is the patch in eco/, applied to a copy in the build folder. The
-# variant metal synthesizes that copy for the equivalence check, and its stage
-# folder takes the metal-only ECO on the base's final database and every
-# stage after it.
-patch_rtl := $(build_root)/eco/rtl
-patch_rtl_files := $(addprefix $(patch_rtl)/,$(notdir $(rtl_files)))
-base_dir := $(build_root)/ssp/base
-metal_dir := $(build_root)/ssp/metal
-ifeq ($(FLOW_VARIANT),metal)
-rtl_files := $(patch_rtl_files)
-export VERILOG_FILES := $(rtl_files)
-FINAL_FROM := patch
-endif
 orfs := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(orfs_work) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 openroad := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: synth floorplan scan pdn place cts global-route route final gds views eco hold signoff release check-floorplan FORCE
-.PHONY: patched-rtl metal
 
 synth: $(SYNTH_ODB)
 floorplan: $(stage_dir)/floorplan.odb
@@ -114,23 +97,6 @@ $(stamps)/eco.md5: $(stamps)/route.md5 flow/setup.tcl flow/corners.tcl flow/extr
   constraints/ssp_150_func.sdc FORCE
 	$(content_stamp)
 
-# the spare ECO reads the base's final database and the patched netlist's
-# stage folder keeps what it writes
-$(stamps)/patch.md5: $(base_dir)/final.odb $(base_dir)/final.def flow/setup.tcl flow/spare_eco.tcl flow/eco_route.py FORCE
-	$(content_stamp)
-
-# patched RTL
-patched-rtl: $(patch_rtl)/applied
-
-$(patch_rtl)/applied: $(sort $(wildcard rtl/*.sv)) eco/index_stop.patch
-	rm -rf $(patch_rtl)
-	mkdir -p $(patch_rtl)
-	cp rtl/*.sv $(patch_rtl)/
-	patch -s -d $(build_root)/eco -p1 < eco/index_stop.patch
-	touch $@
-
-$(patch_rtl_files): $(patch_rtl)/applied
-
 # synthesis
 $(SYNTH_ODB): $(stamps)/synth.md5
 	$(orfs) clean_synth
@@ -160,22 +126,6 @@ $(stage_dir)/routed.odb: $(stamps)/route.md5 | $(stage_dir)/grouted.odb
 
 $(stage_dir)/final.odb: $(stamps)/final.md5
 	$(openroad) flow/final.tcl 2>&1 | tee $(stage_dir)/final.log
-
-# metal-only ECO of release 1.4
-# the patched RTL's synthesis, the patch on the base's final database, and the
-# final stage, GDS and views of the patched layout
-# Held nets whose wires block a moved pin are routed again too, in up to two
-# more rounds, and routed_nets.txt lists every net that was routed.
-$(stage_dir)/patch.odb: $(stamps)/patch.md5
-	mkdir -p $(stage_dir)
-	BASE_DB=$(base_dir)/final.odb $(openroad) flow/spare_eco.tcl 2>&1 | tee $(stage_dir)/patch.log
-	rm -rf $(stage_dir)/patch_route
-	openroad -python -exit flow/eco_route.py route $(stage_dir)/patch_unrouted.odb $(stage_dir)/patch_nets.txt $@ \
-	  $(stage_dir)/patch_route --layers Metal2-Metal3 --before $(base_dir)/final.def --ripple 2 \
-	  2>&1 | tee $(stage_dir)/patch_route.log
-
-metal: $(base_dir)/final.odb $(patch_rtl)/applied
-	$(MAKE) --no-print-directory FLOW_VARIANT=metal FINAL_FROM=patch synth final gds views
 
 # gds
 # klayout finds the LEFs of its technology file relative to the DEF, so the
@@ -226,10 +176,6 @@ $(stage_dir)/hold.odb: $(stamps)/hold.md5 | $(stage_dir)/eco.odb
 	$(openroad) flow/hold.tcl 2>&1 | tee $(stage_dir)/hold.log
 
 # sign-off on the final files
-# From release 1.4 the final files are the patched layout's, so the checks of
-# the final layout run in the variant metal, and those of the placement on
-# the base, which the patch leaves as it is.
-patched := FLOW_VARIANT=metal
 # SIGNOFF_FLAGS passes --record or --release to the command; make release is
 # make signoff with the release bars. A release compares the figures with the
 # record and cannot write it, so a changed record is written by a run of its
@@ -238,22 +184,22 @@ patched := FLOW_VARIANT=metal
 # (signoff/ssp_150.toml), and the power states run at both. The strict
 # antenna deck and the proofs run beside the command. Every check runs, and
 # any failure fails the target.
-signoff: metal
+signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
 	mkdir -p $(build_root)/logs
 	status=0; \
-	$(MAKE) --no-print-directory $(patched) antenna-strict > $(build_root)/logs/antenna-strict.log 2>&1 & strict=$$!; \
+	$(MAKE) --no-print-directory antenna-strict > $(build_root)/logs/antenna-strict.log 2>&1 & strict=$$!; \
 	$(MAKE) --no-print-directory -j 4 formal > $(build_root)/logs/formal.log 2>&1 & proofs=$$!; \
 	signoff run signoff/ssp.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	signoff run signoff/ssp_150.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory $(patched) scan-sim || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory $(patched) power || status=1; \
-	$(MAKE) --no-print-directory $(patched) power-150 || status=1; \
+	$(MAKE) --no-print-directory power || status=1; \
+	$(MAKE) --no-print-directory power-150 || status=1; \
 	$(MAKE) --no-print-directory antenna-strict-fault || status=1; \
-	$(MAKE) --no-print-directory $(patched) view-check || status=1; \
-	$(MAKE) --no-print-directory $(patched) view-check-fault || status=1; \
-	$(MAKE) --no-print-directory $(patched) spares || status=1; \
+	$(MAKE) --no-print-directory view-check || status=1; \
+	$(MAKE) --no-print-directory view-check-fault || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
 	$(MAKE) --no-print-directory spares-fault || status=1; \
 	$(MAKE) --no-print-directory formal-fault || status=1; \
 	wait $$strict || status=1; \

@@ -17,26 +17,26 @@ model-check:
 
 # testbench, coverage and mutants on the RTL
 # the outline goals need the die's figures, so the run reads the placed database
-bench: $(stage_dir)/placed.odb $(patch_rtl)/applied
+bench: $(stage_dir)/placed.odb
 	signoff run signoff/ssp.toml -D odb=$(stage_dir)/placed.odb --only lock,design,bench,coverage,mutants,placement,goals \
 	  -j $(NUM_CORES) --out $(signoff_out)/bench
 
 # four-state simulation after reset
-xcheck: $(patch_rtl)/applied
+xcheck:
 	mkdir -p $(BUILD)/xcheck
 	iverilog -g2012 -DFUNCTIONAL -o $(BUILD)/xcheck/xcheck.vvp -s ssp_xcheck_tb \
-	  tests/xcheck/ssp_xcheck_tb.sv $(patch_rtl_files) sim/sg13g2_slgcp_1.v $(sram_models)
+	  tests/xcheck/ssp_xcheck_tb.sv $(rtl_files) sim/sg13g2_slgcp_1.v $(sram_models)
 	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/xcheck.log
 	grep -q "^XCHECK PASS" $(BUILD)/xcheck/xcheck.log
 
 # constraints and taps on the placed database, at both grades
-early: $(stage_dir)/placed.odb $(patch_rtl)/applied
+early: $(stage_dir)/placed.odb
 	signoff run signoff/ssp.toml --early $(stage_dir)/placed.odb -j $(NUM_CORES) --out $(signoff_out)/early
 	signoff run signoff/ssp_150.toml --early $(stage_dir)/placed.odb -j $(NUM_CORES) --out $(signoff_out)/early-150
 
 # scan shift through every chain, on the final netlist once it exists
 SCAN_NETLIST ?= $(stage_dir)/final.v
-SCAN_CHAINS ?= $(base_dir)/reports/scan_chains.txt
+SCAN_CHAINS ?= $(stage_dir)/reports/scan_chains.txt
 
 .PHONY: scan-sim power power-150
 
@@ -108,7 +108,7 @@ drc_extra_jobs := $(if $(filter 1 2 3,$(NUM_CORES)),4,$(NUM_CORES))
 
 drc-extra: $(STRICT_GDS)
 	mkdir -p $(BUILD)/drc-extra
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = .*$$/&\npatience = 3/' \
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = "design.json"$$/&\npatience = 3/' \
 	  signoff/ssp.toml > $(BUILD)/drc-extra/ssp.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/ssp.toml
 	grep -q '^patience = 3$$' $(BUILD)/drc-extra/ssp.toml
@@ -146,14 +146,6 @@ spares-fault: $(stage_dir)/placed.odb
 # the committed table of the spares, from the final database
 spare-table: $(stage_dir)/final.odb
 	SPARE_TABLE=$(abspath doc/spares.rst) $(openroad) flow/spare_table.tcl
-
-# slack through every net of the spare ECO at both grades, on the patched layout
-.PHONY: patch-paths
-
-patch-paths: $(stage_dir)/final.odb
-	PATCH_GRADE=125 $(openroad) flow/patch_paths.tcl
-	PATCH_GRADE=150 $(openroad) flow/patch_paths.tcl
-	paste $(stage_dir)/reports/patch_paths_125.txt $(stage_dir)/reports/patch_paths_150.txt
 
 # cell area by kind, ties by pin and nets over the design rules
 area-report: $(stage_dir)/final.odb

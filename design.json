@@ -61,7 +61,7 @@
    "+test=lower",
    "+test=even",
    "+test=upper",
-   "+test=lengths",
+   "+test=lengths_long",
    "+test=rules",
    "+test=backpressure",
    "+test=overflow",

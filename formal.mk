@@ -9,10 +9,10 @@ formal_proofs := m32.prove m32.cover m91.prove m91.cover m92.prove m92.cover m97
 
 formal: $(addprefix formal-,$(formal_proofs))
 
-$(addprefix formal-,$(formal_proofs)): formal-%: $(patch_rtl)/applied
-	RTL_DIR=$(patch_rtl) tests/formal/run.sh $(BUILD)/formal $(subst .,:,$*)
+$(addprefix formal-,$(formal_proofs)): formal-%:
+	tests/formal/run.sh $(BUILD)/formal $(subst .,:,$*)
 
 # without the rule ahead_before_token the proof of mutant 91 must fail, and
 # with configuration taken inside an A-scan the lemma must fail
-formal-fault: $(patch_rtl)/applied
-	RTL_DIR=$(patch_rtl) tests/formal/run.sh --expect FAIL $(BUILD)/formal-fault m91:fault lemma:fault
+formal-fault:
+	tests/formal/run.sh --expect FAIL $(BUILD)/formal-fault m91:fault lemma:fault

@@ -323,15 +323,7 @@ The ECO repairs setup on the extracted wires with a margin of 0.18 ns, the 150 M
 Metal-only change of release 1.4
 --------------------------------
 
-Release 1.4 changes one field of the host word in the metal layers only: the output index (bits 27:16) stops at 4095 instead of wrapping to 0 after 4096 periods (Hwamei-SSP interface, section Host words). The base is the layout of release 1.3 (run release-6), and its cells, their places and the fill stay as they are. Only spare cells are taken into use, by rewiring them in the metal layers.
-
-Base and sources
-~~~~~~~~~~~~~~~~
-
-rtl/ stays as released in 1.3, so that ``make`` rebuilds the base layout from committed files through the unchanged flow. The flow is repeatable at a fixed thread count, so the rebuilt base must equal release-6's in every stage output, which ``tests/repeat/compare_builds.py`` checks. No netlist is committed. The RTL change is the patch ``eco/index_stop.patch``, which make applies to a copy of rtl/ in the build folder. That copy is what the testbench, coverage, mutants, the four-state check and the proofs read from release 1.4 on (``eco/design.json``), and it is synthesized by the same script as the base (flow variant ``metal``) only to give the equivalence check its reference netlist. The patched layout and everything after it live in the stage folder of that variant.
-
-RTL change
-~~~~~~~~~~
+The output index of a host word stops at 4095 (Hwamei-SSP interface, section Host words). Release 1.4 made this change in the metal layers only, on the layout of release 1.3, by rewiring 29 spare cells. From release 1.5 the change is part of rtl/ and the layout is built from it. The files of the metal-only change (``eco/index_stop.patch``, ``eco/design.json``, ``flow/spare_eco.tcl``, ``flow/eco_route.py``, ``flow/patch_paths.tcl``) stay in the tree outside the build and CI. They run at commit 743c2f2, where this section gives the patch spare by spare, and run eco-1 records its routing.
 
 The sequencer's period counter cannot simply saturate. tag_index is copied to result_index_held and result_index, and result_index[7:0] is also the level units' slot pointer into their 256-word delay lines, which must keep counting modulo 256 through a long A-scan. The 12-bit count alone cannot tell period 4097 from period 1 either, so the change needs one bit of state: a flag, index_stop, that rises when result_index wraps inside an A-scan and falls when the first period of an A-scan is loaded. While it is high, the index that the rank network carries to the host word is 4095:
 
@@ -342,59 +334,7 @@ The sequencer's period counter cannot simply saturate. tag_index is copied to re
    index_stop <= ~result_first_next & (index_stop | (result_index[11] & ~index_top_next));
    assign result_word_index = result_index | {12{index_stop}};
 
-The flag is written from the next values of result_first and result_index[11], so it changes at the same clock edge as they do, and every slot of a period sees the flag and the index of the same period. In the netlist those next values are the D nets of the two flops, so the patch needs no copy of the sequencer's update logic. The flag is reset with the sequencer's other registers and clocked by its gated clock. result_word_index replaces result_index only at the rank network's slot input; the level units keep result_index.
-
-Gate-level patch
-~~~~~~~~~~~~~~~~
-
-``flow/spare_eco.tcl`` finds everything by query on the base's final database. Each bit of the index has exactly two pins in the rank network's queue logic (a mux2 A0 and a nand2 B), reached from the sequencer's result_index flop directly or through placement buffers; scan pins do not count. Those 24 pins are cut from their nets and joined to new nets eco_word_index_0 to eco_word_index_11, each driven by an OR of the bit and the flag made from one cluster's cells. The flag itself takes the cluster nearest to its three pins (the D and Q of result_index[11] and the D of result_first): cluster 37, 85 um away.
-
-=====================  ====================================================  =======================================
-Function               Cells (cluster 37)                                    Nets joined
-=====================  ====================================================  =======================================
-top_next inverted      spare_37_inv_1_0                                      u_sequencer/_101_ (D of result_index[11])
-hold                   spare_37_a21oi_1_0: A1 top, A2 top_next_n, B1 flag    result_index[11]
-clear                  spare_37_nor2_1_0: A first_next, B hold_n             u_sequencer/_099_ (D of result_first)
-flag                   spare_37_sdfrbpq_1_0: D, CLK, RESET_B; SCD, SCE tied  leaf 15 of the sequencer's gated clock,
-                                                                             reset net u_sequencer/net14076
-flag inverted          spare_37_inv_1_1                                      eco_index_stop_n
-=====================  ====================================================  =======================================
-
-No flag net may drive more than the fanout limit of 8, so the clusters beside 37 take the flag through their xor2 (B input left tied low), which serves as a buffer. Each cluster offers OR slots of these kinds: nor2 and inverter (two), nand2(a, a) and nand2 with the inverted flag, a21oi(a, a, flag) and o21ai with its three inputs joined as an inverter, and mux2 with A0 = a and A1 = S = flag. The clusters nearest the centroid of the 24 rank pins give slots until there are 12 (clusters 37, 36 and 38; cluster 37 keeps two slots beside the flag's logic), and each bit takes the free slot nearest to its two rank pins, the closest pairs first:
-
-====  =====  =======  ==============================================  =====================  ==========
-Bit   Slot   Cluster  Cells                                           Source net             Span (um)
-====  =====  =======  ==============================================  =====================  ==========
-0     nand   38       spare_38_nand2_1_0, spare_38_nand2_1_1          result_index[0]        279
-1     nor    38       spare_38_nor2_1_1, spare_38_inv_1_1             result_index[1]        273
-2     mux    38       spare_38_mux2_1_0                               result_index[2]        312
-3     mux    36       spare_36_mux2_1_0                               result_index[3]        188
-4     aoi    36       spare_36_a21oi_1_0, spare_36_o21ai_1_0          net14716 (buffer)      167
-5     aoi    38       spare_38_a21oi_1_0, spare_38_o21ai_1_0          result_index[5]        294
-6     nor    37       spare_37_nor2_1_1, spare_37_o21ai_1_0           result_index[6]        115
-7     nor    38       spare_38_nor2_1_0, spare_38_inv_1_0             result_index[7]        282
-8     nor    36       spare_36_nor2_1_0, spare_36_inv_1_0             result_index[8]        108
-9     nand   37       spare_37_nand2_1_0, spare_37_nand2_1_1          result_index[9]        124
-10    nor    36       spare_36_nor2_1_1, spare_36_inv_1_1             result_index[10]       128
-11    nand   36       spare_36_nand2_1_0, spare_36_nand2_1_1          result_index[11]       140
-====  =====  =======  ==============================================  =====================  ==========
-
-Span is the half perimeter of the pins of the bit's new net eco_word_index_N on the base's placement; the flag's net eco_index_stop spans 330 um and eco_index_stop_n 338 um, the local copies eco_index_stop_36 and eco_index_stop_38 23 and 25 um, and the OR gates' inner nets 1 to 24 um. Routed lengths are in the ECO's run record. The patch takes 29 spare cells, makes 29 new nets, and changes 55 nets in all (61 with the nets that routing adds, below): the new ones, the 12 source nets that lose the rank pins and feed an OR gate, the two D nets and result_index[11] for the flag, clock leaf 15 (7 sinks, 8 after; its transition after routing is in the run record, against the clock rule of 0.25 ns), the reset net (5 sinks, 6 after) and 10 tie-low nets that lose spare inputs. Every changed net drives at most 8 pins, which the stage checks.
-
-The flag stays off the scan chains, with SCD and SCE tied low as before, so the chains and scan-sim's expected lengths do not change. Scan cannot set the flag or read it. Faults that need the flag at 1 are therefore not tested by scan: every fault of its next-state logic (spare_37_inv_1_0, spare_37_a21oi_1_0, spare_37_nor2_1_0) and of the flop, stuck-at-0 on eco_index_stop and its two xor2 copies, stuck-at-1 on eco_index_stop_n, and the flag's input of each of the 12 OR gates stuck at the value it holds while the flag is low. With the flag at its reset value of 0, the OR gates pass the index bits, so stuck-at faults on their index side are observed at the rank network's scan flops as before.
-
-Routing and masks
-~~~~~~~~~~~~~~~~~
-
-``flow/eco_route.py`` routes only the changed nets, whose old wires the patch stage destroys. In a scratch session read from the patched DEF, every other net is made special with its own shapes, so that the router can neither move nor reroute it, the changed nets are routed, and their wiring is spliced back into the patched DEF, which is read into a fresh database. The stage fails unless every other net's wiring comes back unchanged, every changed net connects all its pins, and the router and the antenna check report nothing.
-
-The first routing trials (run eco-1) shaped the stage in two ways. Held wires of six nets lie over pins that the patch moves or uses (an output of a spare under a normalizer's clock net, rank pins beside rank and sequencer nets), so the router cannot clear the markers there; the stage routes such a held net as well, in another round, which makes 61 rerouted nets. And net14716, routed on Metal2 to Metal5, had its 1,000 um run to the level unit on Metal3, joined to its driver only through Metal4, which breaks the antenna rule at the far gate (a ratio of 541 against 200); the router's jumper repair inserted nothing. The changed nets are therefore routed on Metal2 and Metal3 only, where every net joins its driver by Metal3 at the latest.
-
-Base layers (every layer of the cells) stay, as do TopVia1, TopMetal1, TopVia2 and TopMetal2. Via1 to Via2 and Metal2 to Metal3 change, and Metal1 where new Via1 cuts land on cell pins. Metal4, Metal5, Via3 and Via4 cannot be held: nine of the 12 source nets (bits 0 to 8, including buffer output net14716) and one ripple net had spans on Metal4, four of them on Metal5, towards the level units, and the router rebuilds a changed net whole. These layers lose those shapes and gain none. Holding them would need a step that cuts only the branches to the rank pins out of a routed net, which the flow does not have.
-
-No diode is added. The stage runs check_antennas on the changed nets, and the strict antenna deck reads the whole GDS. The diodes already on changed nets (ANTENNA_1 on result_index[6]) stay on them.
-
-The patch stage's database goes through the flow's final stage unchanged: extraction at the three corners, the timing and electrical reports at the slow and fast corners, GDS and views. The sign-off of both grades compares the final layout with the rebuilt base in its [frozen] section.
+The flag is written from the next values of result_first and result_index[11], so it changes at the same clock edge as they do, and every slot of a period sees the flag and the index of the same period. In the netlist those next values are the D nets of the two flops, which the patch of release 1.4 used. The flag is reset with the sequencer's other registers and clocked by its gated clock. result_word_index replaces result_index only at the rank network's slot input; the level units keep result_index.
 
 Test
 ----

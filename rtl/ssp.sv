@@ -68,6 +68,7 @@ module ssp #(
   logic             result_first;
   logic             result_last;
   logic [11:0]      result_index;
+  logic [11:0]      result_word_index;
   logic [8:0]       result_fill;
 
   logic word_done;
@@ -178,6 +179,7 @@ module ssp #(
     .result_first   (result_first),
     .result_last    (result_last),
     .result_index   (result_index),
+    .result_word_index (result_word_index),
     .result_fill    (result_fill)
   );
 
@@ -246,6 +248,7 @@ module ssp #(
     .result_first   (result_first),
     .result_last    (result_last),
     .result_index   (result_index),
+    .result_word_index (result_word_index),
     .result_fill    (result_fill),
     .config_enables (config_enables),
     .config_rule    (config_rule),

@@ -31,6 +31,7 @@ module ssp_sequencer #(
   output logic              result_first,
   output logic              result_last,
   output logic [11:0]       result_index,
+  output logic [11:0]       result_word_index,
   output logic [8:0]        result_fill
 );
 
@@ -67,6 +68,10 @@ module ssp_sequencer #(
   logic       result_last_held;
   logic [11:0] result_index_held;
   logic [8:0] result_fill_held;
+  logic       result_update;
+  logic       result_first_next;
+  logic       index_top_next;
+  logic       index_stop;
 
   logic [7:0] read_address;
   logic [7:0] write_address;
@@ -192,6 +197,8 @@ module ssp_sequencer #(
     end
   end
 
+  assign result_update = result_busy & (result_cycle[3:0] == 4'd0);
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_group <= 2'd0;
@@ -199,7 +206,7 @@ module ssp_sequencer #(
       result_last <= 1'b0;
       result_index <= 12'd0;
       result_fill <= 9'd0;
-    end else if (result_busy & (result_cycle[3:0] == 4'd0)) begin
+    end else if (result_update) begin
       result_group <= result_cycle[5:4];
       result_first <= result_first_held;
       result_last <= result_last_held;
@@ -207,6 +214,27 @@ module ssp_sequencer #(
       result_fill <= result_fill_held;
     end
   end
+
+  // output index stop
+  // result_index counts periods modulo 4096 and its low byte is the level
+  // units' slot pointer, so it keeps counting. The flag rises when the count
+  // wraps inside an A-scan (bit 11 falls while the loaded period is not a
+  // first one) and falls when a first period is loaded; while it is high the
+  // index that the rank network carries to the host word is 4095. The flag is
+  // written from the next values of result_first and result_index[11], so it
+  // changes at the same edge as they do.
+  assign result_first_next = result_update ? result_first_held : result_first;
+  assign index_top_next = result_update ? result_index_held[11] : result_index[11];
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_stop <= 1'b0;
+    end else begin
+      index_stop <= ~result_first_next & (index_stop | (result_index[11] & ~index_top_next));
+    end
+  end
+
+  assign result_word_index = result_index | {12{index_stop}};
 
   // coefficient port registers
   // lane 2s reads RAM s in even cycles and lane 2s+1 in odd cycles, two taps a word

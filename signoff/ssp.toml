@@ -1,26 +1,17 @@
 include = "signoff/ssp.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 [vars]
 load = "workload"
 # CI judges the goals on the placed database, and the extra DRC rules run on
 # the GDS of any build folder
-odb = "build/ssp/metal/final.odb"
-gds = "build/ssp/metal/final.gds"
+odb = "build/ssp/base/final.odb"
+gds = "build/ssp/base/final.gds"
 
 [files]
-synth = "build/orfs/results/ihp-sg13g2/ssp/metal/1_2_yosys.v"
+synth = "build/orfs/results/ihp-sg13g2/ssp/base/1_2_yosys.v"
 odb = "$odb"
 gds = "$gds"
-
-# release 1.4 is a metal-only change on the layout of release 1.3, which make
-# rebuilds from rtl/ as the base; the patch only rewires spare cells
-[frozen]
-start = "build/ssp/base/final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_37_sdfrbpq_1_0"]
-reason = "the index stop flag is the spare flop of cluster 37, now a sink of the sequencer's gated clock leaf 15"
 
 [[mode]]
 name = "func"
@@ -41,15 +32,15 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[rebuilt]]
 committed = "views/ssp.lef"
-built = "build/ssp/metal/views/ssp.lef"
+built = "build/ssp/base/views/ssp.lef"
 
 [[rebuilt]]
 committed = "views/ssp_slow.lib"
-built = "build/ssp/metal/views/ssp_slow.lib"
+built = "build/ssp/base/views/ssp_slow.lib"
 
 [[rebuilt]]
 committed = "views/ssp_fast.lib"
-built = "build/ssp/metal/views/ssp_fast.lib"
+built = "build/ssp/base/views/ssp_fast.lib"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -92,7 +83,7 @@ needs = ["build/ssp/base/floorplan.odb", "build/ssp/base/placed.odb"]
 
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/faults/scan_cut_chain.py build/ssp/metal/final.v build/ssp/base/reports/scan_chains.txt build/ssp/metal/final.v"
-command = "make FLOW_VARIANT=metal scan-sim"
+build = "python3 tests/faults/scan_cut_chain.py build/ssp/base/final.v build/ssp/base/reports/scan_chains.txt build/ssp/base/final.v"
+command = "make scan-sim"
 says = "FAIL"
-needs = ["build/ssp/metal/final.v", "build/ssp/base/reports/scan_chains.txt"]
+needs = ["build/ssp/base/final.v", "build/ssp/base/reports/scan_chains.txt"]

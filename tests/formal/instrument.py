@@ -1,15 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import shutil
 import sys
 from pathlib import Path
 
 here = Path(__file__).resolve().parent
 root = here.parent.parent
-# the proofs read the RTL that is being released: the patched copy from
-# release 1.4 on, whose folder make passes here
-rtl = Path(os.environ.get("RTL_DIR", root / "rtl"))
 
 
 def make_mutant(recipe, source):
@@ -25,7 +21,7 @@ def make_mutant(recipe, source):
     if not lines or not lines[0].startswith("from "):
         sys.exit(f"{recipe.name}: first line must be 'from MODULE'")
     module = lines[0][5:].strip()
-    text = (rtl / f"{module}.sv").read_text()
+    text = (root / "rtl" / f"{module}.sv").read_text()
     if not text.startswith(f"module {module} "):
         sys.exit(f"rtl/{module}.sv does not begin with module {module}")
     text = f"module {module}_mutant " + text[len(f"module {module} "):]
@@ -60,7 +56,7 @@ def main():
         shutil.rmtree(args.out)
     source = args.out / "src"
     source.mkdir(parents=True)
-    for path in sorted(rtl.glob("*.sv")):
+    for path in sorted((root / "rtl").glob("*.sv")):
         shutil.copy(path, source / path.name)
     shutil.copy(root / "sim" / "sg13g2_slgcp_1.v", source)
 
