@@ -6,7 +6,7 @@ signoff_out := $(BUILD)/signoff
 .PHONY: ci model-check bench xcheck early
 
 # what every landing runs
-ci: model-check xcheck antenna-strict-fault place check-floorplan spares-placed spares-fault early bench
+ci: model-check xcheck reset-paths antenna-strict-fault place check-floorplan spares-placed spares-fault early bench
 
 # reference model and the cases it generates
 model-check:
@@ -33,6 +33,12 @@ xcheck:
 early: $(stage_dir)/placed.odb
 	signoff run signoff/ssp.toml --early $(stage_dir)/placed.odb -j $(NUM_CORES) --out $(signoff_out)/early
 	signoff run signoff/ssp_150.toml --early $(stage_dir)/placed.odb -j $(NUM_CORES) --out $(signoff_out)/early-150
+
+# reset paths in functional mode, on a gate netlist of the RTL
+.PHONY: reset-paths
+
+reset-paths:
+	python3 tests/resets/reset_paths.py --rtl rtl --work $(BUILD)/resets
 
 # scan shift through every chain, on the final netlist once it exists
 SCAN_NETLIST ?= $(stage_dir)/final.v

@@ -79,13 +79,13 @@ set_input_delay {*}$fab_reference -max 4.5 -add_delay $scan_controls
 set_input_delay {*}$fab_reference -min 0.0 -add_delay $scan_controls
 
 # asynchronous reset inputs
-# both resets are asserted asynchronously and reach the synchronizers of both
-# domains. They are bounded like the crossings below, so that the assertion
-# reaches both domains within one functional clk_core period.
+# each reset input is sampled by a two-stage synchronizer in every domain that
+# it clears. The bound, like that of the crossings below, keeps its arrival at
+# every synchronizer within one functional clk_core period.
 set_input_delay {*}$core_reference 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fab_reference 0.0 [get_ports rst_fab_n]
 set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
-# release is retimed by the synchronizers, so removal is not checked at the port
+# the synchronizers sample the input, so hold is not checked at the port
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 
 # clock crossings

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the statement of work and the plan, and who worked concrete cases through it. Every finding below was shown with a failing case, and the plan was changed as stated. The second group of findings came from a later reading of the plan and the statement of work, and was settled in the specification and the reference model before the RTL was written. The covering runs are those of the top-level testbench (see the verification plan). Finding DR-13 was settled in the specification after the first releases. The failing cases are given as found, at the plan's 16 bands. The design now has 12 bands, and the covering runs use the corresponding patterns.
+The plan was reviewed before design work by readers who had only the statement of work and the plan, and who worked concrete cases through it. Every finding below was shown with a failing case, and the plan was changed as stated. The second group of findings came from a later reading of the plan and the statement of work, and was settled in the specification and the reference model before the RTL was written. The covering runs are those of the top-level testbench (see the verification plan). Findings DR-13 and DR-14 were settled after the first releases, DR-14 with a change to the RTL. The failing cases are given as found, at the plan's 16 bands. The design now has 12 bands, and the covering runs use the corresponding patterns.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,8 @@ The plan was reviewed before design work by readers who had only the statement o
      - moderate
      - The last word is dropped like any other, and the drop bit is set on the next word written, which tells the host that words before it were lost. No entry is kept for the last word, since a full buffer has no room for it and holding the write would stall the rank network and the front end.
      - run ``overflow`` (words dropped on a full buffer, the drop bit on the next word); no run drops an A-scan's last word itself
+   * - DR-14
+     - An asynchronous core reset cleared the read side of the crossing buffer between clk_fab edges, while the host output register is cleared by rst_fab_n alone. The clear reached host_tvalid's next state and the host data gate's enable through paths of different delay, inside the setup window of the next edge, so the host could be offered its last word again or a word made of two. The same clear reached the coefficient RAM enables at any time, so a coefficient written as the reset fell could end neither old nor new.
+     - serious
+     - Every reset input is sampled by a two-stage synchronizer in each domain that it clears, which asserts the domain's reset, as well as releasing it, at a clock edge. The read side is cleared two or three clk_fab cycles after rst_core_n falls, and a word that reaches the host output register by then is delivered whole. The RAM port registers take no reset, so every RAM pin changes only on a timed path.
+     - check ``make reset-paths`` (no path from a reset input to a register of another reset, a clock gate enable or a RAM pin that changes between edges); run ``resets`` (a coefficient word followed by a core reset at 0 to 5 clk_core edges)

@@ -19,7 +19,13 @@ clk_fab    10.0 ns  300 / 50 ps                north    crossing-buffer read, ho
 
 The clocks are asynchronous to each other. In scan shift both run at 50 ns. The modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1, scan_en = 1), each with its own constraint file.
 
-Each reset is asserted asynchronously and released by a two-stage reset synchronizer in its own domain, which scan_mode bypasses. The AND of both reset inputs is synchronized into each domain as well, and clears the side of the crossing buffer that lives there. The write side (write pointer, its copy of the read pointer, drop flag) is therefore cleared by either reset, and so is the read side (read pointer, both stages of its copy of the write pointer, empty flag, valid bit of every read in flight). Only the host output register is cleared by rst_fab_n alone, so that a core reset never withdraws host_tvalid before its handshake.
+Each reset input is sampled by a two-stage reset synchronizer in every domain that it clears, and the synchronizer asserts and releases the domain's reset at a rising edge of the domain's clock. scan_mode bypasses all four synchronizers. rst_core_n clears the core domain (u_core_reset) and rst_fab_n the host output register (u_fab_reset). The AND of both reset inputs is sampled into each domain as well (u_write_reset, u_read_reset) and clears the side of the crossing buffer that lives there. The write side (write pointer, its copy of the read pointer, drop flag) is therefore cleared by either reset, and so is the read side (read pointer, both stages of its copy of the write pointer, empty flag, valid bit of every read in flight, the pin and hold registers' valid bits). Only the host output register is cleared by rst_fab_n alone, so that a core reset never withdraws host_tvalid before its handshake.
+
+The assertion is sampled as well as the release, because every register, clock gate and RAM must see a reset change just after an edge of its own clock. A reset that clears registers between edges reaches the RAM enables (the sequencer's ram_write and ram_read, the level units' port enables, the crossing buffer's write and read enables) and the enable latches of the clock gates inside their setup windows, where a RAM can write an undefined word and a gate can pass part of a pulse. A core reset that cleared the read side between clk_fab edges would reach host_tvalid and the host data gate, which it does not clear, through paths of different delay, and could offer a word twice or a torn word (finding DR-14). Each reset therefore takes effect two or three cycles of the domain's clock after its input falls, the clocks must run through a reset, and ``make reset-paths`` checks the netlist for any path from a reset input to a register, gate enable or RAM pin that changes between edges (section Test).
+
+The RAM port registers (the sequencer's ram_write and ram_read, the level units' port enables, the crossing buffer's write and read enables and its write address) take no reset, so that a macro pin only ever changes just after a clock edge on a path that STA times, which is not true of a flop's clear arc. The reset clears their sources, and they follow one cycle later. The crossing buffer's write enable also takes the write side's reset as data, so that no word produced while the write side is held is written.
+
+A coefficient write takes three clk_core edges from the handshake of its word: the front end registers the write (coef_write) at the first edge, the sequencer raises ram_write at the second, and the RAM writes at the third. A core reset clears coef_write, so the word is lost only if the reset takes effect at the first edge, which needs rst_core_n to fall before the handshake or within the synchronizer's sampling window after it. A word accepted at least one cycle before rst_core_n falls is always written whole, and one accepted less than a cycle before, or after, may be lost with the old coefficient kept.
 
 Datapath
 --------

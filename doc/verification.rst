@@ -78,6 +78,8 @@ Code  Operation  Arguments
 07    measure    band count and the first and last expected word of the throughput measurement
 08    mark       prints the start (1) or end (2) of the run's steady window
 09    spacing    clk_core cycles between samples, 8 unless set
+0A    either     an alternative for the expected word whose index is in bits 55:32, given in bits 31:0;
+                 the first word that tells the two apart decides for the rest of the A-scan
 ====  =========  ===================================================================================
 
 Testbench
@@ -93,16 +95,28 @@ Check                          Rule
 words                          each host word equals the next expected word, bit for bit
 loss                           expected words may be skipped only between a reset or a long host
                                stall and the next wait, and the word after a gap must carry drop
-words after a core reset       no word written before a core reset is delivered after it, except the
-                               word already in the host output register, which stays until taken
-drop after a reset             the first word after any reset, other than that held word, carries drop
+words after a core reset       no word written before a core reset is delivered after it, except
+                               the words that reach the host output register by the third clk_fab
+                               edge after rst_core_n falls, and the last of these stays until taken
+coefficient at a core reset    a coefficient word accepted one or more clk_core cycles before
+                               rst_core_n falls must show in the A-scan after the reset. For a word
+                               accepted less than a cycle before the fall, that A-scan may show the
+                               old coefficient instead, in all of its words or in none.
+drop after a reset             the first word after any reset carries drop, other than the words
+                               owed through a core reset and the words taken before a fab reset
+                               takes effect
 full crossing buffer           at least 512 words are delivered after a long stall begins before any
                                word is lost
 host stream                    host_tdata and host_tlast stay unchanged while host_tvalid is high and
-                               host_tready low, host_tvalid falls only after a handshake or in a fab
-                               reset, and host_tlast equals host_tdata[31]
-ready after reset              fe_tready is low while rst_core_n is low and at the first two clk_core
-                               edges after its release, and host_tvalid likewise with clk_fab
+                               host_tready low, host_tvalid falls only after a handshake or from the
+                               second clk_fab edge after rst_fab_n falls, and host_tlast equals
+                               host_tdata[31]. A handshake before a fab reset takes effect is a
+                               transfer, and its word is checked.
+ready after reset              fe_tready is low from the third clk_core edge after rst_core_n falls
+                               and rises no earlier than the third edge after its release, and
+                               host_tvalid likewise with clk_fab and rst_fab_n. A front-end word
+                               taken after rst_core_n falls may be lost, so the first word of the
+                               next segment is offered again until the reset has ended.
 sample stall                   no sample after the first of an A-scan is held off at the stated rate
 latency                        the design's assertion of the 6-cycle bound (finding DR-4)
 watchdog                       no word moved on either stream for 40,000 clk_core cycles, or 3 ms of
@@ -144,8 +158,10 @@ overflow        a host stall of about 770 periods inside an A-scan of 867 period
 resets          core reset alone: after 280 periods of a 1,725-sample A-scan, followed by a
                 265-period A-scan, the reset configuration after a reset, a word held in the host
                 output register, six random points, a reset while a configuration packet is held
-                off, and 48 resets stepped by one clk_core cycle across an output period after a
-                host word
+                off, 48 resets stepped by one clk_core cycle across an output period after a host
+                word, and a coefficient word (page 1, band 6, tap 15, I) with 0 to 5 clk_core
+                edges between its handshake and the fall of rst_core_n, each followed by a
+                10-period A-scan of band 6 alone
 resets_fab      fab reset alone: in mid-A-scan at 40 ns and 300 ns, while the host holds a word,
                 during coefficient loads and a header, between A-scans, and the 48-step sweep
 resets_both     both resets at 40 ns, together and with the fab reset starting 20 to 60 ns before
@@ -188,8 +204,8 @@ DR-4     lower, workload, every run        the design's 6-cycle latency assertio
 DR-5     lengths, workload                 A-scans whose length is not a multiple of 6 close their last period,
                                            and the next header and A-scan follow
 DR-6     backpressure, every run           random host_tready and long stalls with the host stream check
-DR-7     resets                            core resets in every clk_fab phase of a read, no word delivered
-                                           from before a reset
+DR-7     resets                            core resets in every clk_fab phase of a read, no word from before
+                                           a reset delivered after the read side is cleared
 DR-8     resets, resets_fab, resets_both   the drop bit on the first word after every reset
 DR-9     workload, idle, lower, even       steady windows for the power runs on the final netlist
 DR-10    lengths, rules                    a constant envelope normalizes to exactly 4096 from period 1 (38
@@ -251,7 +267,8 @@ The proofs assume the rules below, named as in the proof tops in ``tests/formal/
 ==============================  ======  ======================================================================  =============
 Rule                            Proofs  Statement                                                               Basis
 ==============================  ======  ======================================================================  =============
-start_in_reset                  all     the first cycle is in reset                                             input rule
+start_in_reset                  all     the core domain's reset (its synchronizer's output) is asserted in the  start rule
+                                        first cycle
 reset_quiet                     91, 97  the running level and the lanes send no token or slot while in reset    rules.m91,
                                                                                                                 rules.m97
 ahead_before_token              91      ahead is high exactly in the cycle before a token of an enabled band    rules.m91
@@ -329,6 +346,13 @@ Four-state check
 
 ``make xcheck`` simulates the RTL in Icarus Verilog with every data input unknown, fe_tvalid and host_tready low and both resets applied, then released. For 200 cycles of clk_core after the release, fe_tready, host_tvalid and the scan outputs must be known and host_tvalid low, and host_tlast must be known whenever host_tvalid is high. With the reset of the front end's drain flag removed (``tests/faults/xcheck_drain_unreset.patch``) the check fails.
 
+Reset paths
+-----------
+
+``make reset-paths`` (``tests/resets/reset_paths.py``) synthesizes the RTL in Yosys to single-bit gates and flip-flops, with scan_en and scan_mode tied low by a wrapper (``tests/resets/ssp_func.sv``), and follows every change that a reset input can cause between clock edges, through logic and through the output of any flop whose asynchronous reset it reaches. It fails when such a change reaches a flop that the same reset does not clear, a clock gate's enable or clock, or any RAM pin. A flop may take a reset input through logic alone, which makes it the first stage of a synchronizer, and the check lists those flops. It also fails when a RAM pin other than a clock comes through logic from a flop with an asynchronous reset, because the clear-to-output arc of a flop is not timed. A Yosys error or a cell type that it does not know fails the check.
+
+On the RTL the four synchronizers' first stages are the only flops that take a reset input, and nothing else is reached. On the RTL of release 1.4 the check fails with 2,169 findings: host_tvalid, the 32 bits of host_tdata and the host data gate (finding DR-14), A_MEN, A_WEN and A_REN of both coefficient RAMs and both level RAMs, five pins of the crossing buffer, 57 clock gates and 2,044 registers. The fault of the sign-off configuration (``tests/faults/reset_sync_async.patch``) puts back only the synchronizers of release 1.4, and the check fails with 2,154 findings.
+
 Strict antenna deck
 -------------------
 
@@ -356,3 +380,5 @@ Not covered
 - Unknown values. Verilator is a two-state simulator, so X propagation after reset is left to the four-state check above.
 - Other clock frequencies and phases. clk_fab keeps its 10.0 ns period and fixed offset.
 - Power (finding DR-9), which comes from the power runs on the final netlist.
+- A configuration word accepted after rst_core_n falls. The specification lets it be lost, and no run checks what becomes of it.
+- The timing of a reset's clear. A register's clear-to-output arc is not timed, so a value that a reset clears reaches the next register, gate enable or RAM pin on an untimed path that starts at the reset tree's delay after the clock edge. ``make reset-paths`` keeps every RAM pin off such paths. The gate enables and registers behind them are in reset for at least four more edges, and no run or check measures that path.

@@ -392,6 +392,27 @@ proc source_net {net} {
   return NULL
 }
 
+proc from_reset_ports {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match rst_*_n [$bterm getName]]} {
+      return 1
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && ![from_reset_ports [source_net [$iterm getNet]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -486,6 +507,9 @@ foreach {pattern clock} {scan_core_in* clk_core scan_fab_in* clk_fab} {
     set first_stage 0
     if {$last ne "NULL"} {
       set data [source_net [[$last findITerm D] getNet]]
+      if {[from_reset_ports $data]} {
+        set first_stage 1
+      }
       if {$data ne "NULL"} {
         set source [net_driver $data]
         if {$source ne "NULL" && [$source findITerm CLK] ne "NULL" && [clock_source $source] ne $clock} {

@@ -18,6 +18,27 @@ proc source_net {net} {
   return NULL
 }
 
+proc from_reset_ports {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match rst_*_n [$bterm getName]]} {
+      return 1
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && ![from_reset_ports [source_net [$iterm getNet]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -63,14 +84,18 @@ foreach inst [$block getInsts] {
 }
 
 # synchronizer first stages
-# a flop whose data comes straight from the other clock, or whose reset comes
-# straight from a port, may sit inside a chain but never at its end
+# a flop whose data comes straight from the other clock or from the reset
+# ports, or whose reset comes straight from a port, may sit inside a chain but
+# never at its end
 set first_stages {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
     continue
   }
   set data [source_net [[$inst findITerm D] getNet]]
+  if {[from_reset_ports $data]} {
+    dict set first_stages [$inst getName] 1
+  }
   if {$data ne "NULL"} {
     set source [net_driver $data]
     if {$source ne "NULL" && [dict exists $domain_of [$source getName]] &&

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import math
 import random
 import sys
@@ -32,6 +33,7 @@ OP_SEGMENT = 0x06
 OP_MEASURE = 0x07
 OP_MARK = 0x08
 OP_SPACING = 0x09
+OP_EITHER = 0x0A
 
 RESET_CORE = 1
 RESET_FAB = 2
@@ -408,15 +410,24 @@ class Case:
     def host(self, ready_percent=100, stall=0, loss=False, kept=0):
         self.op(OP_HOST, int(loss) << 55 | kept << 40 | stall << 8 | ready_percent)
 
-    def reset(self, which=RESET_CORE, anchor=ANCHOR_STREAM, delay=0, offset=503, core_ns=40, fab_ns=40, skew=0):
+    def reset(self, which=RESET_CORE, anchor=ANCHOR_STREAM, delay=0, offset=503, core_ns=40, fab_ns=40, skew=0,
+              early=0):
         # The offset from a clk_core edge is an odd number of picoseconds between 0.5 and 0.71 ns past a
         # whole nanosecond, so that no reset edge meets a clock edge or a bench sampling point.
         assert offset % 2 == 1 and 500 <= offset % 1000 <= 710 and offset < 8000
-        self.op(OP_RESET, which << 52 | anchor << 48 | delay << 36 | (offset >> 1) << 24 | core_ns << 16
-                | fab_ns << 8 | (skew & 0xFF))
+        # early puts the reset line that many word lines back, and the model still takes those words first
+        position = len(self.lines) - early
+        assert all(line >> 56 == OP_WORD for line in self.lines[position:])
+        self.lines.insert(position, OP_RESET << 56 | which << 52 | anchor << 48 | delay << 36 | (offset >> 1) << 24
+                          | core_ns << 16 | fab_ns << 8 | (skew & 0xFF))
         if which & RESET_CORE:
             self.reset_open = True
             self.configuration_after_reset = False
+
+    def either(self, words):
+        # the next expected words may all be these instead
+        for position, word in enumerate(words):
+            self.op(OP_EITHER, (len(self.expected) + position) << 32 | word)
 
     def segment(self):
         assert self.reset_open
@@ -787,6 +798,34 @@ def case_resets(generator, coefficient_pages):
     # every phase of a word's transfer between the clocks
     for delay in range(PERIOD_CYCLES):
         sweep_scan(case, generator, RESET_CORE, delay, page=delay % 2)
+
+    # coefficient word meeting a core reset
+    # The distance is the number of clk_core edges after the edge that takes the data word and before
+    # rst_core_n falls, so the fall comes that many cycles plus the offset after the handshake. The reset
+    # line sits between the load's address word and its one data word, and nothing holds off a
+    # configuration word after a wait, so the reset's delay counts from the data word's edge and equals
+    # the distance. From distance 1 on the word is accepted at least one cycle before the fall and must
+    # be written. At distance 0 it may be lost, and the A-scan may then show the coefficient it replaces.
+    band = 6
+    address = coefficient_address(1, band, TAPS - 1, 0)
+    for distance, value in enumerate((-1712, 905, -2048, 2047, 0, -1100)):
+        lost = Case("lost")
+        lost.core = copy.deepcopy(case.core)
+        case.word(0x2000 | address, 1, False)
+        case.word(value, 1, True)
+        case.reset(RESET_CORE, ANCHOR_STREAM, distance, reset_offset(generator), 40, early=1)
+        case.segment()
+        lost.core.reset()
+        samples = a_scan(generator, 10 * PERIOD_SAMPLES, flaw=(40, 1500.0))
+        lost.header(1, RULE_RANK, 0, 1 << band)
+        lost.scan(samples)
+        if distance == 0:
+            case.either(lost.expected)
+        first = len(case.expected)
+        case.header(1, RULE_RANK, 0, 1 << band)
+        case.scan(samples)
+        assert len(case.expected) - first == len(lost.expected) and case.expected[first:] != lost.expected
+        case.wait()
     return case
 
 

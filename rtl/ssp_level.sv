@@ -118,14 +118,16 @@ module ssp_level #(
 
   // delay line access
   // the old word is read right after the slot and written back two cycles later
+  // the RAM enables take no reset, as in the sequencer
+  always_ff @(posedge unit_clk) begin
+    ram_read <= slot_valid[0] && slot_read_old && (slot_enable != 2'b00);
+    ram_write <= valid_envelope && (enable != 2'b00);
+  end
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ram_read <= 1'b0;
-      ram_write <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      ram_read <= slot_valid[0] && slot_read_old && (slot_enable != 2'b00);
-      ram_write <= valid_envelope && (enable != 2'b00);
       read_done <= ram_read;
     end
   end

@@ -17,6 +17,7 @@ module ssp_out_fifo (
 
   // write side
   logic        write_enable;
+  logic [8:0]  write_address;
   logic [31:0] write_data;
   logic [9:0]  write_pointer;
   logic [9:0]  write_pointer_next;
@@ -53,15 +54,21 @@ module ssp_out_fifo (
   assign write_pointer_next = write_pointer + 10'(write_enable);
   assign write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
 
+  // the RAM port's registers take no reset, as in the sequencer, and the write
+  // side's reset qualifies the write so that no word produced while it is held
+  // is kept; the address is a copy of the pointer for the same reason
+  always_ff @(posedge write_clk) begin
+    write_enable <= write_rst_n && word_valid && !full;
+    write_address <= write_pointer_next[8:0];
+  end
+
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_enable <= 1'b0;
       write_pointer <= 10'd0;
       write_gray <= 10'd0;
       full <= 1'b0;
       drop <= 1'b1;
     end else begin
-      write_enable <= word_valid && !full;
       write_pointer <= write_pointer_next;
       write_gray <= write_gray_next;
       full <= write_gray_next == {~read_gray_synced[9:8], read_gray_synced[7:0]};
@@ -92,7 +99,7 @@ module ssp_out_fifo (
   ssp_out_ram u_ram (
     .write_clk     (write_clk),
     .write         (write_enable),
-    .write_address (write_pointer[8:0]),
+    .write_address (write_address),
     .write_data    (write_data),
     .read_clk      (read_clk),
     .read          (read_enable),
@@ -114,12 +121,15 @@ module ssp_out_fifo (
   assign read_pointer_next = read_pointer + 10'(read_issue);
   assign read_gray_next = read_pointer_next ^ (read_pointer_next >> 1);
 
+  always_ff @(posedge read_clk) begin
+    read_enable <= read_issue;
+  end
+
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer <= 10'd0;
       read_gray <= 10'd0;
       empty <= 1'b1;
-      read_enable <= 1'b0;
       ram_valid <= 1'b0;
       pin_valid <= 1'b0;
       hold_valid <= 1'b0;
@@ -127,7 +137,6 @@ module ssp_out_fifo (
       read_pointer <= read_pointer_next;
       read_gray <= read_gray_next;
       empty <= read_gray_next == write_gray_synced;
-      read_enable <= read_issue;
       ram_valid <= read_enable;
       pin_valid <= ram_valid || (pin_valid && hold_valid && !out_take);
       if (hold_valid) begin

@@ -8,14 +8,12 @@ module ssp_reset_sync (
   logic stage;
   logic release_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage <= 1'b0;
-      release_n <= 1'b0;
-    end else begin
-      stage <= 1'b1;
-      release_n <= stage;
-    end
+  // assertion is sampled as well as release, so the domain's reset changes only
+  // just after a clock edge and never reaches a RAM enable or clock gate enable
+  // mid-cycle
+  always_ff @(posedge clk) begin
+    stage <= rst_in_n;
+    release_n <= stage;
   end
 
   // scan mode hands the raw reset to the flops so that the tester controls it

@@ -248,14 +248,11 @@ module ssp_sequencer #(
 
       assign band = {cycle[5:4], 1'(s), cycle[0]};
 
-      always_ff @(posedge unit_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          ram_read[s] <= 1'b0;
-          ram_write[s] <= 1'b0;
-        end else begin
-          ram_read[s] <= busy & ~coef_write & config_enables[band];
-          ram_write[s] <= coef_write & (coef_address[6] == 1'(s));
-        end
+      // the RAM enables take no reset, so that the macro only ever sees them
+      // change just after a clock edge; the reset clears their sources instead
+      always_ff @(posedge unit_clk) begin
+        ram_read[s] <= busy & ~coef_write & config_enables[band];
+        ram_write[s] <= coef_write & (coef_address[6] == 1'(s));
       end
 
       always_ff @(posedge unit_clk) begin

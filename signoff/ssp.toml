@@ -52,7 +52,7 @@ reason = "scan flops are swapped in and the chains stitched by the flow after sy
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, released through reset synchronizers in each domain"
+reason = "asynchronous reset inputs, each sampled by a two-stage reset synchronizer in every domain that it clears, which asserts and releases that domain's reset at a rising edge of its clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,3 +87,9 @@ build = "python3 tests/faults/scan_cut_chain.py build/ssp/base/final.v build/ssp
 command = "make scan-sim"
 says = "FAIL"
 needs = ["build/ssp/base/final.v", "build/ssp/base/reports/scan_chains.txt"]
+
+[[fault]]
+name = "reset_assertion_between_edges"
+patch = "tests/faults/reset_sync_async.patch"
+command = "make reset-paths"
+says = "RESET PATHS FAIL"

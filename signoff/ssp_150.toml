@@ -57,7 +57,7 @@ reason = "scan flops are swapped in and the chains stitched by the flow after sy
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, released through reset synchronizers in each domain"
+reason = "asynchronous reset inputs, each sampled by a two-stage reset synchronizer in every domain that it clears, which asserts and releases that domain's reset at a rising edge of its clock"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -21,6 +21,7 @@ module ssp_tb;
   localparam logic [7:0] OP_MEASURE = 8'h07;
   localparam logic [7:0] OP_MARK = 8'h08;
   localparam logic [7:0] OP_SPACING = 8'h09;
+  localparam logic [7:0] OP_EITHER = 8'h0a;
 
   localparam logic [31:0] DROP_BIT = 32'h4000_0000;
 
@@ -69,6 +70,7 @@ module ssp_tb;
   // test data
   logic [63:0] stimulus [STIMULUS_LINES];
   logic [31:0] expected [EXPECTED_WORDS + 1];
+  logic [31:0] alternate [int];
   int          expected_count;
   string       test_name;
   real         core_period_ns;
@@ -82,6 +84,7 @@ module ssp_tb;
   bit     stream_done;
   bit     failed;
   bit     verbose;
+  bit     started;
 
   bit     loss_window;
   bit     expect_drop;
@@ -92,8 +95,10 @@ module ssp_tb;
   int     kept_needed;
   int     resets_busy;
   bit     core_abort;
-  bit     fab_reset_seen;
+  int     core_edges_since_fall;
   int     core_edges_since_release;
+  int     fab_edges_since_fall;
+  int     fab_edges_since_core_fall;
   int     fab_edges_since_release;
 
   int     ready_percent;
@@ -145,20 +150,36 @@ module ssp_tb;
     end
   end
 
+  // edges since each reset input fell or rose
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       core_edges_since_release <= 0;
-    else if (core_edges_since_release < 3)
-      core_edges_since_release <= core_edges_since_release + 1;
+      if (core_edges_since_fall < 4)
+        core_edges_since_fall <= core_edges_since_fall + 1;
+    end else begin
+      core_edges_since_fall <= 0;
+      if (core_edges_since_release < 3)
+        core_edges_since_release <= core_edges_since_release + 1;
+    end
   end
 
   always @(posedge clk_fab) begin
     fab_cycle <= fab_cycle + 1;
-    if (!rst_fab_n)
+    if (!rst_fab_n) begin
       fab_edges_since_release <= 0;
-    else if (fab_edges_since_release < 3)
-      fab_edges_since_release <= fab_edges_since_release + 1;
+      if (fab_edges_since_fall < 4)
+        fab_edges_since_fall <= fab_edges_since_fall + 1;
+    end else begin
+      fab_edges_since_fall <= 0;
+      if (fab_edges_since_release < 3)
+        fab_edges_since_release <= fab_edges_since_release + 1;
+    end
+    if (!rst_core_n) begin
+      if (fab_edges_since_core_fall < 4)
+        fab_edges_since_core_fall <= fab_edges_since_core_fall + 1;
+    end else
+      fab_edges_since_core_fall <= 0;
   end
 
   // watchdogs
@@ -173,6 +194,25 @@ module ssp_tb;
   end
 
   // expected words
+  function automatic bit fits(input logic [31:0] word, input int index, input logic [31:0] mask);
+    if (((word ^ expected[index + 1]) & mask) == 0)
+      return 1;
+    return alternate.exists(index) && ((word ^ alternate[index]) & mask) == 0;
+  endfunction
+
+  // the first word that tells two outcomes apart settles the rest of its run
+  function automatic void settle(input logic [31:0] word, input int index);
+    bit other;
+    if (!alternate.exists(index) || ((alternate[index] ^ expected[index + 1]) & ~DROP_BIT) == 0)
+      return;
+    other = ((word ^ expected[index + 1]) & ~DROP_BIT) != 0;
+    for (int next = index; alternate.exists(next); next++) begin
+      if (other)
+        expected[next + 1] = alternate[next];
+      alternate.delete(next);
+    end
+  endfunction
+
   task automatic take_word(input logic [31:0] word);
     int match;
     bit held;
@@ -182,7 +222,6 @@ module ssp_tb;
       $display("%0.1f ns: word %08h taken at pointer %0d", $realtime, word, pointer);
     -> host_word_taken;
 
-    // a word held in the host output register through a core reset is still owed
     held = exempt_valid && word == exempt_word;
     exempt_valid = 0;
     if (pointer >= expected_count)
@@ -190,17 +229,17 @@ module ssp_tb;
 
     match = pointer;
     if (!loss_window) begin
-      if (word != expected[pointer + 1])
+      if (!fits(word, pointer, '1))
         fail($sformatf("word %0d: got %08h, expected %08h", pointer, word, expected[pointer + 1]));
     end else begin
-      // words written before a core reset are never delivered after it, the held word aside
+      // words written before a core reset are never delivered after it, the held words aside
       if (!held && segment_floor > match)
         match = segment_floor;
-      while (match < expected_count && ((word ^ expected[match + 1]) & ~DROP_BIT) != 0)
+      while (match < expected_count && !fits(word, match, ~DROP_BIT))
         match++;
       if (match >= expected_count) begin
         for (int index = pointer; index < segment_floor; index++)
-          if (((word ^ expected[index + 1]) & ~DROP_BIT) == 0)
+          if (fits(word, index, ~DROP_BIT))
             fail($sformatf("word %0d (%08h) was written before the core reset and delivered after it", index, word));
         fail($sformatf("word %08h matches no expected word from %0d on (next %08h)", word, pointer,
                        expected[pointer + 1]));
@@ -214,6 +253,7 @@ module ssp_tb;
       if (match != pointer)
         kept_needed = 0;
     end
+    settle(word, match);
     if (!held) begin
       if (expect_drop && !word[30])
         fail($sformatf("first word after a reset, %08h, has no drop bit", word));
@@ -249,25 +289,37 @@ module ssp_tb;
 
       #(FAB_HALF_NS - SAMPLE_LEAD_NS);
       sampled = host_tdata;
-      if (!rst_fab_n && host_tvalid)
-        fail("host_tvalid high while rst_fab_n is low");
+      if (!rst_fab_n && fab_edges_since_fall >= 3 && host_tvalid)
+        fail("host_tvalid high after the third clk_fab edge of rst_fab_n");
       if (rst_fab_n && fab_edges_since_release < 3 && host_tvalid)
         fail("host_tvalid high within two cycles of the end of rst_fab_n");
       if (host_tvalid && host_tlast !== host_tdata[31])
         fail($sformatf("host_tlast %b differs from host_tdata[31] in %08h", host_tlast, host_tdata));
-      if (held && !fab_reset_seen) begin
-        if (!host_tvalid)
+      if (held) begin
+        if (!host_tvalid && (rst_fab_n || fab_edges_since_fall < 2))
           fail($sformatf("host_tvalid fell without a handshake, word %08h", held_word));
-        else if (sampled !== held_word)
+        else if (host_tvalid && sampled !== held_word)
           fail($sformatf("host_tdata changed from %08h to %08h before its handshake", held_word, sampled));
       end
-      fab_reset_seen = 0;
+
+      // a word that reaches the output register before a core reset clears the read side is still owed
+      if (!host_tvalid)
+        exempt_valid = 0;
+      else if (!rst_core_n && fab_edges_since_core_fall <= 3) begin
+        exempt_valid = 1;
+        exempt_word = sampled;
+      end
+
+      // words taken before a fab reset takes effect need no drop bit, the next word does
+      if (!rst_fab_n && fab_edges_since_fall >= 3)
+        expect_drop = 1;
       offered = host_tvalid && host_tready;
       held = host_tvalid && !host_tready;
       held_word = sampled;
 
+      // nothing is owed to the host before the power-up reset has acted
       @(posedge clk_fab);
-      if (offered && rst_fab_n)
+      if (offered && started)
         take_word(sampled);
     end
   end
@@ -277,17 +329,10 @@ module ssp_tb;
     rst_core_n = 1'b0;
     core_abort = 1;
     expect_drop = 1;
-    if (host_tvalid && rst_fab_n) begin
-      exempt_valid = 1;
-      exempt_word = host_tdata;
-    end
   endtask
 
   task automatic assert_fab();
     rst_fab_n = 1'b0;
-    fab_reset_seen = 1;
-    exempt_valid = 0;
-    expect_drop = 1;
   endtask
 
   function automatic int segment_start(input int from);
@@ -423,6 +468,10 @@ module ssp_tb;
           sample_spacing = int'(op[7:0]);
           line++;
         end
+        OP_EITHER: begin
+          alternate[int'(op[55:32])] = op[31:0];
+          line++;
+        end
         OP_MARK: begin
           $display("FIGURE window_%0s_ns %0.1f", op[7:0] == 1 ? "start" : "end", $realtime);
           line++;
@@ -466,8 +515,8 @@ module ssp_tb;
         run_ops();
 
       #(core_period_ns / 2.0 - SAMPLE_LEAD_NS);
-      if (!rst_core_n && fe_tready)
-        fail("fe_tready high while rst_core_n is low");
+      if (!rst_core_n && core_edges_since_fall >= 3 && fe_tready)
+        fail("fe_tready high after the third clk_core edge of rst_core_n");
       if (rst_core_n && core_edges_since_release < 3 && fe_tready)
         fail("fe_tready high within two cycles of the end of rst_core_n");
       if (fe_tvalid && !fe_tready && offering_sample && scan_open && rst_core_n
@@ -479,6 +528,7 @@ module ssp_tb;
       predicted = fe_tvalid && fe_tready;
 
       @(posedge clk_core);
+      // a word taken after rst_core_n falls may be lost, so the segment's first word is offered again
       if (predicted && rst_core_n)
         fired = 1;
     end
@@ -509,6 +559,7 @@ module ssp_tb;
     stream_done = 0;
     failed = 0;
     verbose = $test$plusargs("verbose");
+    started = 0;
     loss_window = 0;
     expect_drop = 0;
     exempt_valid = 0;
@@ -518,8 +569,10 @@ module ssp_tb;
     kept_needed = 0;
     resets_busy = 0;
     core_abort = 0;
-    fab_reset_seen = 0;
+    core_edges_since_fall = 0;
     core_edges_since_release = 0;
+    fab_edges_since_fall = 0;
+    fab_edges_since_core_fall = 0;
     fab_edges_since_release = 0;
     ready_percent = 100;
     stall_until = 0;
@@ -566,6 +619,7 @@ module ssp_tb;
     #(13.0);
     rst_fab_n = 1'b1;
     expect_drop = 1;
+    started = 1;
 
     fork
       drive_front_end();

@@ -52,7 +52,7 @@ module lemma_top (
   end
 
   always_comb begin
-    if (!started) assume (!rst_core_n);
+    if (!started) assume (!dut.core_rst_n);
   end
 
   // period in flight, as in the proof of mutant 112

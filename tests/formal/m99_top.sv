@@ -128,9 +128,11 @@ module m99_top (
     if (!started) begin
       assume (!rst_n);
       assume ({u_level_mutant.group, u_level_mutant.enable, u_level_mutant.sign, u_level_mutant.first,
-               u_level_mutant.read_old, u_level_mutant.fill, u_level_mutant.ram_address}
+               u_level_mutant.read_old, u_level_mutant.fill, u_level_mutant.ram_address,
+               u_level_mutant.ram_read, u_level_mutant.ram_write}
               == {u_level_rtl.group, u_level_rtl.enable, u_level_rtl.sign, u_level_rtl.first,
-                  u_level_rtl.read_old, u_level_rtl.fill, u_level_rtl.ram_address});
+                  u_level_rtl.read_old, u_level_rtl.fill, u_level_rtl.ram_address,
+                  u_level_rtl.ram_read, u_level_rtl.ram_write});
       assume ({u_level_mutant.ram_write_data, u_level_mutant.ram_write_mask, u_level_mutant.old_word}
               == {u_level_rtl.ram_write_data, u_level_rtl.ram_write_mask, u_level_rtl.old_word});
       assume (u_level_mutant.sum == u_level_rtl.sum);

@@ -59,7 +59,7 @@ module rules_top #(
   end
 
   always_comb begin
-    if (!started) assume (!rst_core_n);
+    if (!started) assume (!rst_n);
   end
 
   // rules of the proof of mutant 97: reset_quiet, delivery and period_slots
