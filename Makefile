@@ -194,6 +194,7 @@ signoff: $(stage_dir)/final.gds $(stage_dir)/views/ssp.lef
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory reset-paths || status=1; \
+	$(MAKE) --no-print-directory clock-slews || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
 	$(MAKE) --no-print-directory power-150 || status=1; \

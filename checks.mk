@@ -35,10 +35,30 @@ early: $(stage_dir)/placed.odb
 	signoff run signoff/ssp_150.toml --early $(stage_dir)/placed.odb -j $(NUM_CORES) --out $(signoff_out)/early-150
 
 # reset paths in functional mode, on a gate netlist of the RTL
-.PHONY: reset-paths
+.PHONY: reset-paths clock-slews
 
 reset-paths:
 	python3 tests/resets/reset_paths.py --rtl rtl --work $(BUILD)/resets
+
+# slew at every pin of both clock networks on the final layout, at each corner
+# and with the constraints of each mode and grade
+CLOCK_SLEW_RUNS ?= $(foreach corner,slow typ fast,$(addprefix $(corner).,ssp_func ssp_150_func ssp_shift))
+clock_slew_logs := $(addprefix $(BUILD)/clock-slews/,$(addsuffix .log,$(CLOCK_SLEW_RUNS)))
+
+clock-slews:
+	rm -rf $(BUILD)/clock-slews
+	mkdir -p $(BUILD)/clock-slews
+	$(MAKE) --no-print-directory -j 3 $(clock_slew_logs)
+	grep -h " pins, worst \|^over \|^CLOCK SLEW" $(clock_slew_logs)
+	status=0; \
+	for log in $(clock_slew_logs); do \
+	  grep -q "^CLOCK SLEW PASS" $$log || { echo "CLOCK SLEW FAIL in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+$(BUILD)/clock-slews/%.log:
+	-SLEW_CORNER=$(word 1,$(subst ., ,$*)) SLEW_SDC=constraints/$(word 2,$(subst ., ,$*)).sdc \
+	  openroad -no_init -exit -threads 2 flow/clock_slews.tcl > $@ 2>&1
 
 # scan shift through every chain, on the final netlist once it exists
 SCAN_NETLIST ?= $(stage_dir)/final.v

@@ -231,7 +231,7 @@ The patched RTL of release 1.4 moved the draw again (run signoff-10). The runs c
 Proofs
 ~~~~~~
 
-Each proof builds its model from the RTL at run time. ``tests/formal/instrument.py`` copies the released RTL into the build folder (from release 1.4 on the patched copy that make writes, passed as ``RTL_DIR``) and pastes the proof's snippet into the module that holds the mutation. For mutant 112 it writes a mutant copy of the sequencer instead, made by the text changes in ``tests/formal/m112.mutant``. The RTL itself is never changed. Clock gates become clock enables (``formalff -declockgate``), and asynchronous resets are modelled as synchronous ones (``async2sync``). This is exact here because the core reset comes from its synchronizer and so lasts whole clock cycles. scan_en and scan_mode are held low in every proof.
+Each proof builds its model from the RTL at run time. ``tests/formal/instrument.py`` copies rtl/ into the build folder and pastes the proof's snippet into the module that holds the mutation. For mutant 112 it writes a mutant copy of the sequencer instead, made by the text changes in ``tests/formal/m112.mutant``. The RTL itself is never changed. Clock gates become clock enables (``formalff -declockgate``), and asynchronous resets are modelled as synchronous ones (``async2sync``). This is exact here because every reset comes from its synchronizer and so changes only at a clock edge. scan_en and scan_mode are held low in every proof.
 
 The proofs of mutants 32, 91, 92, 97 and 99 keep the mutated register or net beside the original, updated by the mutant's rule, and assert that the two agree in every cycle in which a reader samples it. The mutant differs from the RTL nowhere else, so its ports then follow the RTL's in every cycle. For mutant 99 the proof goes on to the running level and compares a level unit fed with the mutant's result_valid against one fed with the RTL's, at all outputs and RAM pins. The proof of mutant 112 compares the RTL sequencer with the mutant sequencer directly. Every proof starts in reset from an arbitrary state, and a cover task shows that the checked cycle is reached under the rules.
 
@@ -352,6 +352,11 @@ Reset paths
 ``make reset-paths`` (``tests/resets/reset_paths.py``) synthesizes the RTL in Yosys to single-bit gates and flip-flops, with scan_en and scan_mode tied low by a wrapper (``tests/resets/ssp_func.sv``), and follows every change that a reset input can cause between clock edges, through logic and through the output of any flop whose asynchronous reset it reaches. It fails when such a change reaches a flop that the same reset does not clear, a clock gate's enable or clock, or any RAM pin. A flop may take a reset input through logic alone, which makes it the first stage of a synchronizer, and the check lists those flops. It also fails when a RAM pin other than a clock comes through logic from a flop with an asynchronous reset, because the clear-to-output arc of a flop is not timed. A Yosys error or a cell type that it does not know fails the check.
 
 On the RTL the four synchronizers' first stages are the only flops that take a reset input, and nothing else is reached. On the RTL of release 1.4 the check fails with 2,169 findings: host_tvalid, the 32 bits of host_tdata and the host data gate (finding DR-14), A_MEN, A_WEN and A_REN of both coefficient RAMs and both level RAMs, five pins of the crossing buffer, 57 clock gates and 2,044 registers. The fault of the sign-off configuration (``tests/faults/reset_sync_async.patch``) puts back only the synchronizers of release 1.4, and the check fails with 2,154 findings.
+
+Clock slew
+----------
+
+Every constraint file of both modes and grades limits the slew on the clock network to 0.25 ns (``set_max_transition -clock_path``). ``make clock-slews`` (``flow/clock_slews.tcl``) measures it on the final layout, in one OpenSTA session for each corner (slow, typical, fast) and each constraint file (``ssp_func.sdc``, ``ssp_150_func.sdc``, ``ssp_shift.sdc``), nine in all, with the corner's extracted parasitics. It reads the limit from the constraint file, takes every pin of every net of the clock network that STA finds (the clock port, tree buffers, clock gates and the register and RAM clock pins), reads the larger of the rise and fall slew at each, and prints the worst pin of clk_core and of clk_fab. A pin over the limit, a limit missing from the file, a missing extraction, a clock pin without a clock or a session that does not end in its verdict fails the target. The fault of the sign-off configuration (``tests/faults/clock_slew_tight.patch``) sets the functional limit to 0.10 ns, and the check then fails at the slow corner.
 
 Strict antenna deck
 -------------------

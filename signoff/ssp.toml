@@ -93,3 +93,10 @@ name = "reset_assertion_between_edges"
 patch = "tests/faults/reset_sync_async.patch"
 command = "make reset-paths"
 says = "RESET PATHS FAIL"
+
+[[fault]]
+name = "clock_slew_limit_tightened"
+patch = "tests/faults/clock_slew_tight.patch"
+command = "make clock-slews CLOCK_SLEW_RUNS=slow.ssp_func"
+says = "CLOCK SLEW FAIL"
+needs = ["build/ssp/base/final.odb", "build/ssp/base/final_slow.spef"]
