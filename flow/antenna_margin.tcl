@@ -42,17 +42,32 @@ proc antenna_margin_pins {report share} {
   return [lsort -index 1 $found]
 }
 
-# a diode at each such pin, placed on the pin; the caller legalizes and routes
+# a diode at each such pin, placed on the pin; the caller legalizes and routes.
+# The worst pins go first, and a net that already drives 8 loads, the
+# library's fanout limit, takes no more diodes: its other pins keep the
+# margin that the router left them, and are printed.
 proc add_margin_diodes {pins prefix} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
   set nets {}
-  foreach entry $pins {
+  set ranked [lsort -real -decreasing -index 0 [lmap entry $pins {
+    list [expr {double([lindex $entry 2]) / [lindex $entry 3]}] $entry
+  }]]
+  foreach entry [lmap item $ranked {lindex $item 1}] {
     lassign $entry net_name pin_name ratio limit layer
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       error "antenna margin: no net $net_name"
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads >= 8} {
+      puts [format "antenna margin: no diode at %s, %.2f of %.2f on %s, its net has %d loads" \
+        $pin_name $ratio $limit $layer $loads]
+      continue
     }
     set iterm ""
     foreach candidate [$net getITerms] {

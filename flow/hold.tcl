@@ -19,6 +19,14 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco_$corner.spef
 }
 
+# setup at the slow corner on the ECO's extracted routes
+# the ECO's repair_timing sees the nets of the buffers that repair_design has
+# just added without parasitics, so a weak buffer on a long net can pass there
+# and fail here; such paths are mended by sizing alone, which adds no net
+set setup_margin 0.18
+set setup_worst [sta::worst_slack_cmd max]
+puts [format "setup worst slack after the ECO: %.3f ns" [sta::time_sta_ui $setup_worst]]
+
 # the shift paths count as well
 unset_case_analysis [get_ports scan_en]
 report_slack $build_dir/reports/hold_before.rpt "after the ECO, parasitics extracted, scan_en free"
@@ -105,7 +113,7 @@ source $flow_dir/antenna_margin.tcl
 set margin_before [llength [antenna_margin_pins $build_dir/reports/hold_antenna_ratios_before.rpt 0.9]]
 puts "gate pins within 10% of their antenna limit: $margin_before"
 if {$endpoints == 0 && [llength $loaded_outputs] == 0 && [llength $slow_inputs] == 0 && [llength $crowded_nets] == 0 &&
-    $margin_before == 0} {
+    $margin_before == 0 && [sta::time_sta_ui $setup_worst] >= $setup_margin} {
   set_case_analysis 0 [get_ports scan_en]
   write_db [stage_db hold]
   exit
@@ -138,6 +146,10 @@ foreach entry $slow_inputs {
     -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   incr count
 }
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp -verbose
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the pin
