@@ -50,7 +50,7 @@ clock-slews:
 	mkdir -p $(BUILD)/clock-slews
 	$(MAKE) --no-print-directory -j 3 $(clock_slew_logs)
 	grep -h " pins, worst \|^over \|^CLOCK SLEW" $(clock_slew_logs)
-	status=0; \
+	@status=0; \
 	for log in $(clock_slew_logs); do \
 	  grep -q "^CLOCK SLEW PASS" $$log || { echo "CLOCK SLEW FAIL in $$log"; status=1; }; \
 	done; \

@@ -324,7 +324,7 @@ Expected: about 697,000 um2 without the spares and their tie cells, and about 70
 Timing
 ~~~~~~
 
-The ECO repairs setup on the extracted wires with a margin of 0.18 ns, the 150 MHz grade's target of +0.15 ns at the slow corner and 0.03 ns for the hold stage and the final extraction (0.03 before). Spares and shared ties change placement only a little: the trial placement of this flow read -0.686 ns at 150 MHz on placement's estimate before the tree, against -0.682 ns for release 1.2.
+The ECO repairs setup on the extracted wires with a margin of 0.18 ns, the 150 MHz grade's target of +0.15 ns at the slow corner and 0.03 ns for the hold stage and the final extraction (0.03 before). The ECO times the nets of the buffers that its own repair_design adds without parasitics, so the hold stage reads the slack again on the ECO's extraction and, below the same margin, repairs setup by sizing alone, which adds no net. The antenna margin diodes of the hold stage go to the worst pins first, and a net at the fanout limit of 8 takes none. Spares and shared ties change placement only a little: the trial placement of this flow read -0.686 ns at 150 MHz on placement's estimate before the tree, against -0.682 ns for release 1.2.
 
 Metal-only change of release 1.4
 --------------------------------

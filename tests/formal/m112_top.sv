@@ -173,6 +173,7 @@ module m112_top (
               == {u_rtl.result_first_held, u_rtl.result_last_held, u_rtl.result_index_held, u_rtl.result_fill_held});
       assume (mutant_ram_address == rtl_ram_address);
       assume ({u_mutant.write_data, u_mutant.write_field} == {u_rtl.write_data, u_rtl.write_field});
+      assume ({u_mutant.ram_write, u_mutant.ram_read_register[0]} == {u_rtl.ram_write, u_rtl.ram_read[0]});
     end
   end
 
