@@ -125,9 +125,9 @@ Rule           Condition                      Result value, saturation, polarity
 =============  =============================  ======================================
 rank (0)       N > 0                          y and saturation of the band of rank min(rank, N - 1), 0
 polarity (1)   N > 0, the signs of I of all   y and saturation of the band of rank 0, 0
-                              bands in E agree
+               bands in E agree
 polarity (1)   N > 0, the signs of I of the   0, 0, 1
-                              bands in E differ
+               bands in E differ
 either         N = 0                          0, 0, 0
 =============  =============================  ======================================
 

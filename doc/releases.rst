@@ -10,7 +10,8 @@ Release  Commit   Change                                       Sign-off runs
 1.1      b8f387c  clock tree built by the flow's own stage     signoff-5, release-3, release-4, drc-extra-4
 1.2      ad05a68  150 MHz speed grade                          signoff-7, release-5, drc-extra-5
 1.3      665e7f5  spare cells, shared ties, design rules       signoff-8, release-6, drc-extra-6
-1.4      bd23284  output index stops at 4095, in metal only   signoff-10, release-7, drc-extra-7
+1.4      bd23284  output index stops at 4095, in metal only    signoff-10, release-7, drc-extra-7
+1.5      9b820a6  resets sampled in each domain, new layout    signoff-11, release-8, drc-extra-8
 =======  =======  ===========================================  =============================================
 
 Release 1.0
@@ -409,3 +410,71 @@ Left open
 - Scan does not reach the stop flag, so the faults that need it high are not tested by scan.
 - Mutant 112 of release 1.4's draw (valid_product of normalizer 3 stuck at 1) survives with no proof; the other five survivors are proved.
 - The 150 MHz grade's limits file is the project's own; clk_core's registers spread by 0.325 ns; density is left to the SoC's fill; the Liberty views are nominal.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the resets of the block and lays it out anew from rtl/ (interface document, section Resets; implementation plan, section Clocks, resets and modes; design review, finding DR-14). Release 1.4's metal-only change is part of rtl/ now, so the output index stops at 4095 as before. The release ran on 9b820a6; release 1.5 is the commit after it that brings this section, which changes only documents and run records (runs/resets-1.rst, runs/release-1.5.rst).
+
+Changes
+~~~~~~~
+
+- A core reset cleared the read side of the crossing buffer between clk_fab edges, and the clear reached host_tvalid and the host data gate, which only the fab reset clears, so the host could be offered a word twice or a torn word. Every reset's clear also reached the RAM enables between edges, so a coefficient written as rst_core_n fell could end neither old nor new. ssp_reset_sync now samples the reset input as well as its release, and the RAM port registers (the sequencer's strobes, the level units' strobes, the crossing buffer's enables and write address) take no reset. fe_tready and host_tvalid fall at the second or third edge of their clock after their reset falls, and a configuration word accepted less than a clk_core cycle before rst_core_n falls, or after it, may be lost.
+- ``make reset-paths`` checks a Yosys gate netlist of the RTL for any path from a reset input that changes a register of another reset, a clock gate or a RAM pin between edges, and for RAM pins that come from flops with a reset. It runs in CI and in ``make signoff``, and fails on release 1.4's RTL with 2,169 findings.
+- ``make clock-slews`` measures the slew at every pin of both clock networks on the final layout, at three corners with the constraint files of both modes and grades, and fails above the constraints' 0.25 ns. It runs in ``make signoff``.
+- The testbench follows the new Resets section, and the resets run adds a coefficient word followed by a core reset at 0 to 5 clk_core edges; on release 1.4's reset synchronizer that run fails at distance 1.
+- eco/index_stop.patch is applied to rtl/. The metal variant, the patched copy and the [frozen] sign-off leave the Makefile, CI and the sign-off configurations; the ECO's scripts stay in the tree and run at 743c2f2.
+- The hold stage repairs setup by sizing where the ECO's extraction reads below its margin, and the antenna margin diodes stay within the fanout limit of 8. The scan stitch and the floorplan check treat a flop fed from the reset ports as a synchronizer's first stage.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Timing in ns from the sign-off command at the slow, typical and fast corners.
+
+==========================================  ===============================  ===============================
+Figure                                      Release 1.4 (signoff-10)         Release 1.5 (signoff-11)
+==========================================  ===============================  ===============================
+setup func, 125 MHz                         +1.463 / +2.523 / +3.115         +1.517 / +2.560 / +3.130
+setup func, 150 MHz                         +0.206 / +1.789 / +2.381         +0.229 / +1.826 / +2.396
+setup shift                                 +2.338 / +4.518 / +5.764         +2.381 / +4.583 / +5.825
+hold, both modes                            +0.205 / +0.112 / +0.052         +0.179 / +0.100 / +0.054
+TNS, failing endpoints                      0, 0                             0, 0
+clock slew, worst pin (own check)           not measured                     0.209 (clk_fab, B_CLK, slow)
+clock skew (command)                        0.325                            0.354
+port register skew                          0.071                            0.056
+IR drop, 125 / 150 MHz                      0.176% / 0.211%                  0.191% / 0.229%
+synthesized cells                           44,598 (44,687 patched RTL)      44,648
+registers                                   4,677                            4,686
+cell area without spares                    696,383 um2 (release 1.3)        696,744 um2
+tie cells                                   864                              862
+spares free, farthest cell                  475 of 504, 158.5 um             504 of 504, 157.4 um
+==========================================  ===============================  ===============================
+
+Power at the typical corner, in mW: full load 42.35, idle 1.60, bands 0 to 5 24.54 and even bands 23.77 at 125 MHz, and 50.75, 1.85, 29.38 and 28.45 at 150 MHz. The release 1.1 targets hold at 125 MHz (42.35, 1.60 and 6.56 mW of clock), and the specification's ratios at both grades (idle cells 4.9% and 4.7%, partial load 57.9%).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+============  ===================================================================  ===========================
+Run           What ran                                                             Result
+============  ===================================================================  ===========================
+signoff-11    ``make signoff SIGNOFF_FLAGS=--record`` on the dev build of          PASS ssp_150 (30); ssp
+              5fdaf76, in 44 min 33 s                                              failed the clock slew
+                                                                                   fault's clean run, and
+                                                                                   mutant 112's proof failed
+release-8     One ``make release NUM_CORES=8`` in a fresh clone of 9b820a6 with    PASS ssp (32), PASS
+              an empty build folder, in 97 min 48 s; its build equals              ssp_150 (31), every own
+              signoff-11's in all 18 outputs                                       check passed
+drc-extra-8   The kit's extra rules on the GDS of signoff-11, -j 4                 DRCEXTRA8
+============  ===================================================================  ===========================
+
+The first layout of the new RTL read +0.070 ns at 150 MHz and drove 9 loads from one buffer after the antenna margin step, and the flow was mended before signoff-11 (runs/resets-1.rst).
+
+Left open
+~~~~~~~~~
+
+- 862 tie cells against the target of at most 500.
+- Mutant 110 of this draw (valid_product of normalizer 3 stuck at 1, mutant 112 of release 1.4's draw) survives with no proof; the other six survivors are proved.
+- A reset's clear reaches registers and clock gate enables on paths that STA does not time; no RAM pin depends on them.
+- No run drops an A-scan's last word on a full crossing buffer (finding DR-13).
+- The 150 MHz grade's limits file is the project's own; clk_core's registers spread by 0.354 ns; density is left to the SoC's fill; the Liberty views are nominal.

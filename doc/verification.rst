@@ -186,7 +186,7 @@ The sweeps move the reset in steps of 8 ns across a 384 ns output period. A step
 
 The A-scan lengths of the lengths run are 1, 2, 3 and 5 (fewer than B/2), 6 and 12 (whole periods), 7 and 13 (one sample more), and 8, 11, 17, 23, 31, 32, 33, 63 and 1,001, which are not a multiple of 6. Further A-scans of 1 to 12 samples run under the polarity rule with bands 4 to 7, and with bands 0 to 3 and 8 to 11.
 
-The workload prints ``FIGURE bands 12``, ``FIGURE cycles_per_output`` (clk_core cycles per host word from word 32 to word 280 of the first A-scan, 4B = 48 at the stated rate) and ``FIGURE sample_stall_cycles``. The workload, idle, lower and even runs print ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` around their steady state, so that power can be taken from that window's activity (full load, idle and the two partial loads of finding DR-9). On the current RTL the workload gives 48.000 cycles per output and no stall cycle. With lengths_long (329,780 clk_core cycles, 2.638 ms of the 3 ms limit) the twelve runs take 14.3 s in the command's bench check at -j 4, 8.8 s of it in simulation.
+The workload prints ``FIGURE bands 12``, ``FIGURE cycles_per_output`` (clk_core cycles per host word from word 32 to word 280 of the first A-scan, 4B = 48 at the stated rate) and ``FIGURE sample_stall_cycles``. The workload, idle, lower and even runs print ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` around their steady state, so that power can be taken from that window's activity (full load, idle and the two partial loads of finding DR-9). On the current RTL the workload gives 48.000 cycles per output and no stall cycle. With lengths_long (329,780 clk_core cycles, 2.638 ms of the 3 ms limit) the twelve runs take 19 s in the command's bench check of run signoff-11 at -j 8, 6.7 s of it in simulation.
 
 Design review findings
 ----------------------
@@ -226,7 +226,7 @@ The mutation check of the sign-off draws mutants of the RTL and counts one as ca
 
 The unit clock gates of commit aef5a53 changed the RTL, so the draw changed with it. On that RTL the runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic (runs signoff-2 and signoff-3 in runs/). The check sets mutants 7, 18, 94 and 103 aside by its own rule and draws others in their place. Six mutants survive. None of them changes a port for a legal input, so no stimulus can catch them. Each is proved equivalent to the RTL with SBY instead, and the mutation check still counts them as survivors. ``make formal`` runs the proofs into ``$(BUILD)/formal`` and fails when a proof fails, is undecided or cannot run.
 
-The patched RTL of release 1.4 moved the draw again (run signoff-10). The runs catch 29 of 30 mutants over all modules and 15 of 20 in control logic, and coverage reaches 616 of 616 lines and 252 of 253 branches. The one mutant drawn in the new logic, the compare of result_update inverted (mutant 2), is caught. Six mutants survive. Five are the changes that the proofs below show equivalent, under new numbers: 33 (mutant 32 of the proofs), 91, 92, 96 (97) and 111 (112). Mutant 112 of this draw, valid_product of normalizer 3 stuck at 1, is new. No run catches it and no proof was written for it in release 1.4, so it stays an open survivor. Mutant 99 of the earlier draw is not drawn any more; its proof still runs. Thirteen mutants of the new logic were also made by hand and run on lengths_long alone: ten fail it, and the three that pass (result_first_next or index_top_next always taken from the held value, and the flag's reset lost) change no port, by reading of the RTL and without a proof, since the held values equal the current ones in every cycle without a result update, and the first period of every A-scan clears the flag.
+The RTL of release 1.5 moved the draw again (run signoff-11). The runs catch 29 of 30 mutants over all modules and 14 of 20 in control logic, and coverage reaches every line and 99.6% of branches. Seven mutants survive. Six are the changes that the proofs below show equivalent, under the numbers of this draw: 33 (mutant 32 of the proofs), 91, 92, 96 (97), 98 (99) and 109 (112). Mutant 110, valid_product of normalizer 3 stuck at 1 (mutant 112 of release 1.4's draw), has no proof, and no run catches it, so it stays an open survivor. Thirteen mutants of the index stop logic were also made by hand on release 1.4's patch and run on lengths_long alone: ten fail it, and the three that pass (result_first_next or index_top_next always taken from the held value, and the flag's reset lost) change no port, by reading of the RTL and without a proof, since the held values equal the current ones in every cycle without a result update, and the first period of every A-scan clears the flag.
 
 Proofs
 ~~~~~~
@@ -293,21 +293,21 @@ One step of the argument for mutant 92 rests on reading. The level takes the sig
 Results
 ~~~~~~~
 
-``make signoff`` runs ``make -j 4 formal`` beside the sign-off command. In run signoff-4 every task passed, with the times below. abc pdr's time varies from run to run on the loaded machine: the proof of mutant 92 took 23 s in a run of its own, 129 s and 231 s in two others, and was stopped as undecided at 900 s in the first attempt of signoff-4, so each proof now has 30 minutes.
+``make signoff`` runs ``make -j 4 formal`` beside the sign-off command. In run release-8 every task passed, with the times below. abc pdr's time varies from run to run on the loaded machine: the proof of mutant 92 took 23 s in a run of its own, 129 s and 231 s in two others, and was stopped as undecided at 900 s in the first attempt of signoff-4, so each proof now has 30 minutes.
 
 =======================  ======  =============  ===========
 Task                     Result  Time (s)       Cover
 =======================  ======  =============  ===========
-m32 prove                PASS    64             PASS
-m91 prove                PASS    2              PASS
-m92 prove                PASS    231            PASS
-m97 prove                PASS    25             PASS
-m99 prove                PASS    87             PASS
-m112 prove               PASS    135            PASS
-rules m32                PASS    15             PASS
+m32 prove                PASS    53             PASS
+m91 prove                PASS    1              PASS
+m92 prove                PASS    144            PASS
+m97 prove                PASS    19             PASS
+m99 prove                PASS    63             PASS
+m112 prove               PASS    71             PASS
+rules m32                PASS    7              PASS
 rules m91                PASS    2              PASS
-rules m97                PASS    515            PASS
-lemma (run lemma-1)      PASS    29             PASS
+rules m97                PASS    299            PASS
+lemma                    PASS    29             PASS
 =======================  ======  =============  ===========
 
 ``make formal-fault`` runs the proof of mutant 91 without the rule ahead_before_token. The normalizer can then reach its product stage after a load with its clock window shut, and the proof fails with a counterexample at step 18 (``formal m91:fault: FAIL``), as it must. It also runs the lemma on a front end that takes configuration words inside an A-scan (``tests/formal/lemma.mutant``), and the lemma fails at step 13 with a coefficient write while a period is in flight (``formal lemma:fault: FAIL``).

@@ -38,8 +38,13 @@ base-1               base rebuilt, views  +0.215/+2.228   0      +0.052  0      
 signoff-9            spare ECO, sign-off  +0.206/+2.229   0      +0.052  0         0      44598  0.707 cells
 signoff-10           spare ECO, sign-off  +0.206/+2.229   0      +0.052  0         0      44598  0.707 cells
 release-7            clean make release   +0.206/+2.229   0      +0.052  0         0      44598  0.707 cells
+layout-1             hold stage, GDS      +0.070/+2.160   0      +0.054  0         0      44648  2.332 core
+signoff-11           clean make signoff   +0.229/+2.160   0      +0.054  0         0      44648  0.707 cells
+release-8            clean make release   +0.229/+2.160   0      +0.054  0         0      44648  0.707 cells
 ===================  ===================  ==============  =====  ======  ========  =====  =====  =================
 
 From grade-1 on, WNS of clk_core is that of the 150 MHz grade, the tighter one; at 125 MHz signoff-6 and signoff-7 have +1.317 ns (runs/release-1.2.rst). grade-1 is release-4's layout timed at 150 MHz. signoff-6 passed the command at both grades but failed the project's strict antenna deck (6 gate shapes at 200.0 to 200.2); signoff-7 is its build with the hold stage run again with the antenna margin pass, and release-5's build equals signoff-7's in all 18 outputs (runs/grade-2.rst, runs/release-1.2.rst). The clock rows are the dev builds of the new clock tree (runs/clock-2.rst): dev1 and dev2 at the tree stage on placement's wire estimate, final1 on the extraction of its routes before the ECO, where its hold stage stopped. signoff-5 is the dev build final2 of that record. release-3 ran make release twice in one clone, the second time after the views fix (runs/release-1.1.rst). area-1 measured release-5's database for release 1.3 (runs/area-1.rst). spare-1 and spare-2 are the dev builds of release 1.3's flow with spares, shared ties and design rules, whose figures come from the flow's final report (clk_fab setup and hold included); spare-2 failed the command's grid and ir checks on the spares' supply pins, and signoff-8 is the fixed flow built from an empty folder and recorded; release-6's build equals signoff-8's in all 18 outputs (runs/spare-1.rst, runs/release-1.3.rst). From signoff-8 on, the area is the command's, spares included.
 
 base-1 rebuilt release 1.3's layout from rtl/ for release 1.4 and equals release-6's build in all 18 outputs; its figures are release-6's. signoff-9 and signoff-10 are the dev builds of the metal-only change on it (runs/eco-1.rst): signoff-9 passed the command at 150 MHz and failed only the 125 MHz configuration's scan-chain fault, which ran scan-sim on the base's netlist, and its database had been read back from DEF, flat, which left the flow's own timing without most parasitics; signoff-10 is the fixed stage, with the record, and release-7's build equals it (runs/release-1.4.rst). Their DRC is the command's, the cells are those of release 1.3's netlist (the patched RTL synthesizes to 44,687 cells for the equivalence check), and the ECO rerouted 61 nets with no cell added, removed or moved.
+
+layout-1 is the first build of release 1.5's RTL, whose figures come from the flow's final report: its hold stage left +0.070 ns at 150 MHz and one buffer at 9 loads after the antenna margin step, and signoff-11 is the mended flow from the hold stage on, with the record (runs/resets-1.rst), and release-8's build equals it in all 18 outputs (runs/release-1.5.rst). Their DRC is the command's.
