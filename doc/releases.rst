@@ -414,7 +414,7 @@ Left open
 Release 1.5
 -----------
 
-Release 1.5 mends the resets of the block and lays it out anew from rtl/ (interface document, section Resets; implementation plan, section Clocks, resets and modes; design review, finding DR-14). Release 1.4's metal-only change is part of rtl/ now, so the output index stops at 4095 as before. The release ran on 9b820a6; release 1.5 is the commit after it that brings this section, which changes only documents and run records (runs/resets-1.rst, runs/release-1.5.rst).
+Release 1.5 mends the resets of the block and lays it out anew from rtl/ (interface document, section Resets; implementation plan, section Clocks, resets and modes; design review, finding DR-14). Release 1.4's metal-only change is part of rtl/ now, so the output index stops at 4095 as before. The release ran on 9b820a6; release 1.5 is d550caa, the commit after it that brings this section, which changes only documents and run records (runs/resets-1.rst, runs/release-1.5.rst).
 
 Changes
 ~~~~~~~
@@ -465,7 +465,7 @@ signoff-11    ``make signoff SIGNOFF_FLAGS=--record`` on the dev build of       
 release-8     One ``make release NUM_CORES=8`` in a fresh clone of 9b820a6 with    PASS ssp (32), PASS
               an empty build folder, in 97 min 48 s; its build equals              ssp_150 (31), every own
               signoff-11's in all 18 outputs                                       check passed
-drc-extra-8   The kit's extra rules on the GDS of signoff-11, -j 4                 DRCEXTRA8
+drc-extra-8   The kit's extra rules on the GDS of signoff-11, -j 4, in 7,266 s     PASS, 862 rules, 0 markers
 ============  ===================================================================  ===========================
 
 The first layout of the new RTL read +0.070 ns at 150 MHz and drove 9 loads from one buffer after the antenna margin step, and the flow was mended before signoff-11 (runs/resets-1.rst).
