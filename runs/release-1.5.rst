@@ -23,7 +23,7 @@ drc-extra-8    the command's drc with the kit's extra rules on signoff-11's GDS,
                started beside release-8, in 7,266 s                                        0 markers
 ci-9b820a6     ``bash .ci/run`` in a fresh clone of 9b820a6 with an empty HOME and build   passed (exit 0)
                folder, ``NUM_CORES=3``, beside release-8, in 13 min 5 s
-ci-d550caa     the same on release 1.5 (d550caa), default ``NUM_CORES=8``, beside the     passed (exit 0)
+ci-d550caa     the same on release 1.5 (d550caa), default ``NUM_CORES=8``, beside the      passed (exit 0)
                end of drc-extra-8, in 8 min 6 s
 =============  ==========================================================================  ======================
 
