@@ -25,6 +25,7 @@ ci-9b820a6     ``bash .ci/run`` in a fresh clone of 9b820a6 with an empty HOME a
                folder, ``NUM_CORES=3``, beside release-8, in 13 min 5 s
 ci-d550caa     the same on release 1.5 (d550caa), default ``NUM_CORES=8``, beside the      passed (exit 0)
                end of drc-extra-8, in 8 min 6 s
+ci-aea696d     the same on aea696d (run records after release 1.5), in 7 min 16 s          passed (exit 0)
 =============  ==========================================================================  ======================
 
 Repeatability

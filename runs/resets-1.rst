@@ -35,7 +35,7 @@ With only the synchronizers changed and the RAM port registers still reset, ``ma
 Layout runs
 -----------
 
-layout-1, the first build of the new RTL from synthesis (40 min 33 s), ended with two misses in the flow's final reports. At 150 MHz the slow corner read +0.070 ns, against the grade's +0.15 ns, although the ECO had read +0.293 ns before its changes. The ECO's repair_design had put a buf_2 (fanout17440) on a 0.111 pF net, from level_fill[1] of level unit 1 to normalizer 3's weight_scale, and its repair_timing timed that new net without parasitics:
+A build of the synchronizer change alone was stopped by hand in detailed routing, once ``make reset-paths`` had shown the RAM port registers, and gave no figures. layout-1, the first build of the finished RTL from synthesis (40 min 33 s), ended with two misses in the flow's final reports. At 150 MHz the slow corner read +0.070 ns, against the grade's +0.15 ns, although the ECO had read +0.293 ns before its changes. The ECO's repair_design had put a buf_2 (fanout17440) on a 0.111 pF net, from level_fill[1] of level unit 1 to normalizer 3's weight_scale, and its repair_timing timed that new net without parasitics:
 
 .. code-block:: text
 

@@ -42,7 +42,7 @@ The specification first planned about 32,000 cells at B = 16. Trial synthesis ga
 
 In release 1.5 each reset input is sampled by a two-stage synchronizer in every domain that it clears, which asserts and releases the domain's reset at a clock edge, and the RAM port registers take no reset, so no reset reaches the host output register, a clock gate or a RAM pin between clock edges (interface document, section Resets; design review, finding DR-14). `make reset-paths` (in CI and `make signoff`) fails on release 1.4's RTL and passes now; `make clock-slews` (in `make signoff`) measures the clock slew that every constraint file limits. The block is laid out anew from rtl/, which now holds release 1.4's output index stop. The files of that metal-only change (`eco/`, `flow/spare_eco.tcl`, `flow/eco_route.py`, `flow/patch_paths.tcl`) stay in the tree outside the build and CI, and run at commit 743c2f2 (release 1.4).
 
-The dev build and its record are run signoff-11 (runs/resets-1.rst), and the two misses it found were mended in 9b820a6. A fresh clone of 9b820a6 then ran `make release` once with an empty build folder, to SIGNOFF PASS ssp (32 checks) and SIGNOFF PASS ssp_150 (31 checks) from `signoff run --release`, and passed every own check, in 97 min 48 s (run release-8, runs/release-1.5.rst). Its build equals signoff-11's in all 18 stage outputs, GDS included. **Release 1.5 is commit d550caa**, which differs from 9b820a6 only in documents and run records. The kit's extra DRC rules ran with `make drc-extra` on signoff-11's GDS, which equals release-8's: PASS, 862 rules, 0 markers (run drc-extra-8). `bash .ci/run` passed on fresh clones of 9b820a6 in 13 min 5 s and of d550caa in 8 min 6 s. The commits after d550caa change only run records and this README.
+The dev build and its record are run signoff-11 (runs/resets-1.rst), and the two misses it found were mended in 9b820a6. A fresh clone of 9b820a6 then ran `make release` once with an empty build folder, to SIGNOFF PASS ssp (32 checks) and SIGNOFF PASS ssp_150 (31 checks) from `signoff run --release`, and passed every own check, in 97 min 48 s (run release-8, runs/release-1.5.rst). Its build equals signoff-11's in all 18 stage outputs, GDS included. **Release 1.5 is commit d550caa**, which differs from 9b820a6 only in documents and run records. The kit's extra DRC rules ran with `make drc-extra` on signoff-11's GDS, which equals release-8's: PASS, 862 rules, 0 markers (run drc-extra-8). `bash .ci/run` passed on fresh clones of 9b820a6 in 13 min 5 s, of d550caa in 8 min 6 s and of aea696d (run records only) in 7 min 16 s. The commits after d550caa change only run records and this README.
 
 Every target of the table is met but the tie-cell count of release 1.3. `signoff/pending` is empty.
 
